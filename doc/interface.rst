@@ -1,0 +1,893 @@
+=======================
+Interface specification
+=======================
+
+Barito-VRS (``vrs_top``) takes index beats from the fetch port, sends vertex
+lanes to four shader clusters, takes their wave completions back and sends
+assembled triangles to setup on eight primitive channels, one per tile stream.
+All of these run on the core clock ``clk``. The AHB-Lite registers run on the
+fabric clock ``hclk``. This document gives what the testbench sees at these
+ports, and the ports of the hardened slice ``vrs_slice``.
+
+Per-cluster and per-channel fields are packed vectors with cluster or channel
+0 in the low bits. A field of width w for cluster c is in bits
+[w(c+1)-1:wc]. A slot is 9 bits, the block in [8:5] and the lane in [4:0].
+
+Top ports
+=========
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 14 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - none
+     - Core clock, 1.25 ns, and 10 ns in shift mode
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - Core reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     - none
+     - Fabric clock, 2.5 ns, asynchronous to ``clk``, and 10 ns in shift mode
+   * - ``hresetn``
+     - in
+     - 1
+     - asynchronous
+     - Fabric reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - Scan shift enable, also the SE input of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 lets the reset pins bypass their synchronizers, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 36
+     - shift
+     - Chain inputs. Bits [4k+3:4k] are the four chains of slice k, bits
+       [34:32] the top's ``clk`` chains and bit [35] its ``hclk`` chain
+   * - ``scan_out``
+     - out
+     - 36
+     - shift
+     - Chain outputs, in the order of ``scan_in``
+
+Index fetch
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 14 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``fetch_valid``
+     - in
+     - 1
+     - ``clk``
+     - A beat is offered
+   * - ``fetch_ready``
+     - out
+     - 1
+     - ``clk``
+     - The port takes the beat, driven from a register
+   * - ``fetch_index``
+     - in
+     - 256
+     - ``clk``
+     - Eight indices, lane k in bits [32k+31:32k]
+   * - ``fetch_survive``
+     - in
+     - 8
+     - ``clk``
+     - Bit k is 1 when lane k belongs to a surviving triangle
+   * - ``fetch_instance``
+     - in
+     - 16
+     - ``clk``
+     - Instance ID of every lane of the beat
+   * - ``fetch_stream``
+     - in
+     - 3
+     - ``clk``
+     - Tile stream. Stream k goes to slice k and leaves on primitive channel k
+   * - ``fetch_first``
+     - in
+     - 1
+     - ``clk``
+     - First beat of a draw on this stream
+   * - ``fetch_last``
+     - in
+     - 1
+     - ``clk``
+     - Last beat of a draw on this stream
+
+Wave dispatch
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 14 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``disp_valid``
+     - out
+     - 4
+     - ``clk``
+     - A lane is offered to cluster c
+   * - ``disp_ready``
+     - in
+     - 4
+     - ``clk``
+     - Cluster c takes the lane
+   * - ``disp_slice``
+     - out
+     - 12
+     - ``clk``
+     - Slice of the lane, 3 bits per cluster
+   * - ``disp_block``
+     - out
+     - 16
+     - ``clk``
+     - Block of the lane's slot, 4 bits per cluster
+   * - ``disp_lane``
+     - out
+     - 20
+     - ``clk``
+     - Lane of the slot, 5 bits per cluster
+   * - ``disp_instance``
+     - out
+     - 64
+     - ``clk``
+     - Instance ID of the vertex, 16 bits per cluster
+   * - ``disp_index``
+     - out
+     - 128
+     - ``clk``
+     - Vertex index, 32 bits per cluster
+   * - ``disp_last``
+     - out
+     - 4
+     - ``clk``
+     - Last lane of the wave
+
+Completion
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 14 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``cmpl_valid``
+     - in
+     - 4
+     - ``clk``
+     - Cluster c returns a completion
+   * - ``cmpl_ready``
+     - out
+     - 4
+     - ``clk``
+     - The completion is taken, 1 whenever the core is out of reset
+   * - ``cmpl_slice``
+     - in
+     - 12
+     - ``clk``
+     - Slice of the completed wave, 3 bits per cluster
+   * - ``cmpl_block``
+     - in
+     - 16
+     - ``clk``
+     - Block of the completed wave, 4 bits per cluster
+
+Primitive output
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 14 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``prim_valid``
+     - out
+     - 8
+     - ``clk``
+     - A transfer on channel k, one cycle long
+   * - ``prim_slot``
+     - out
+     - 216
+     - ``clk``
+     - 27 bits per channel, the slots of vertex 0 in [8:0], vertex 1 in
+       [17:9] and vertex 2 in [26:18]
+   * - ``prim_last``
+     - out
+     - 8
+     - ``clk``
+     - The transfer ends a draw
+   * - ``prim_null``
+     - out
+     - 8
+     - ``clk``
+     - The transfer ends a draw and carries no triangle. ``prim_last`` is
+       also 1
+   * - ``prim_credit``
+     - in
+     - 8
+     - ``clk``
+     - A one-cycle pulse returns one credit to channel k
+
+AHB-Lite
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 14 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - ``hclk``
+     - Slave select
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - ``hclk``
+     - Byte address, word offset in [11:2]
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - ``hclk``
+     - Transfer type, a transfer when bit 1 is set
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - ``hclk``
+     - 1 for a write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ``hclk``
+     - Transfer size, every size taken as a word
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - ``hclk``
+     - Write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - ``hclk``
+     - The bus is ready, an address phase is sampled only when it is 1
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - ``hclk``
+     - Read data
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - ``hclk``
+     - 0 inserts a wait state
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - ``hclk``
+     - Always 0 (OKAY)
+
+Port timing
+-----------
+
+Each interface's outside delay applies to every one of its ports in both
+directions, so the handshake return of an interface has the budget of its
+data. Budgets count from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Interface
+     - Clock
+     - Mode
+     - Outside delay
+   * - Index fetch
+     - ``clk``
+     - func
+     - 550 ps
+   * - Wave dispatch
+     - ``clk``
+     - func
+     - 600 ps
+   * - Completion
+     - ``clk``
+     - func
+     - 625 ps
+   * - Primitive output
+     - ``clk``
+     - func
+     - 500 ps
+   * - AHB-Lite
+     - ``hclk``
+     - func
+     - 1,100 ps
+   * - ``scan_in``, ``scan_out``
+     - shift clock
+     - shift
+     - 3 ns
+
+Every input is captured by a register next to its pin and every output is
+driven by one, with one exception. ``disp_ready`` also drives the load enable
+of the dispatch output registers in the cycle in which it arrives.
+
+Handshakes
+==========
+
+- Fetch, dispatch and completion are valid and ready handshakes. A transfer
+  takes place at a rising edge at which both are 1. Valid never depends on
+  ready. Once valid is 1, it and the data stay unchanged until the transfer.
+  We guarantee this on the outputs that we drive, and the environment must
+  guarantee it on the inputs.
+- Primitive channels are credit based. ``prim_valid`` is 1 for one cycle per
+  transfer and is raised only while the channel holds a credit. Each channel
+  holds 14 credits after reset. Setup returns one credit per transfer, in the
+  order of the transfers, as a one-cycle pulse on ``prim_credit``. It must
+  never return more credits than there are transfers awaiting one.
+- AHB-Lite follows the AMBA AHB-Lite protocol with a single slave behind
+  ``ahb_hsel``.
+
+Transaction rules
+=================
+
+Index stream
+------------
+
+- Lanes whose survivor bit is 0 are dropped. The surviving lanes of the
+  successive beats of one stream, in lane order, form that stream's index
+  list.
+- A draw runs from a beat with ``fetch_first`` to a beat with ``fetch_last``.
+  One beat may carry both. The producer sends every beat of a stream inside a
+  draw and ends each draw before it starts the next one on that stream.
+- A group starts at a beat with ``fetch_first``, and at a beat whose instance
+  differs from that of the previous beat on the same stream. This holds in
+  both revisions.
+- Triangles are consecutive triples of the index list within a group. The
+  producer starts every instance on a new beat and never lets a triangle span
+  beats of two instances, so a group holds a multiple of three indices. If it
+  does not, the trailing one or two indices are discarded and ERRORS counts
+  one.
+- A beat with no survivor that carries ``fetch_first`` or ``fetch_last`` still
+  starts or ends its draw. A beat with no survivor that carries neither has no
+  effect beyond its transfer.
+
+End of draw
+-----------
+
+- When the beat with ``fetch_last`` has survivors and its last surviving index
+  completes a triangle, that triangle is sent with ``prim_last`` at 1.
+- In every other case (the last beat has no survivor, the draw has no
+  survivor at all, or the draw ends in a discarded partial triangle) a null
+  transfer follows the draw's last triangle, with ``prim_valid``,
+  ``prim_last`` and ``prim_null`` at 1. It takes a credit like any transfer,
+  and its ``prim_slot`` is 0.
+- Each draw on a stream therefore ends with exactly one transfer with
+  ``prim_last`` at 1 on that stream's channel, even when no triangle of the
+  tile survived.
+
+Vertices and waves
+------------------
+
+- A vertex is an (index, instance) pair. Each surviving index is looked up in
+  its slice's cache and given a slot.
+- A wave holds lanes 0 to n-1 of one block, with n from 1 to 32. Its lanes go
+  out in lane order, one per dispatch beat, all to one cluster, and no lane of
+  another wave is sent to that cluster between them. ``disp_last`` is 1 on
+  the wave's final lane. Each lane carries its own instance, so a wave may
+  span instances.
+- A wave closes when its block is full (32 lanes), when ``WAVE_TIMEOUT``
+  cycles have passed since its first lane was allocated, or at the end of a
+  draw, after the draw's last lookup.
+- A cluster returns one completion (slice, block) per wave after it has
+  received the wave's last lane. Completions may come back in any order.
+- A triangle transfer names three slots. Each slot holds the vertex of that
+  position of the triangle, and the completion of the wave that filled it has
+  been taken before the transfer.
+- A slot named by a primitive transfer is not dispatched again until that
+  transfer's credit has returned.
+
+Completions
+-----------
+
+A completion names a block that is closed and waiting for its completion, and
+marks that block complete. Any other completion is ignored and counted in
+ERRORS.
+
+Reuse
+-----
+
+In the base revision the cache is flushed at each epoch, which is each draw
+start and each change of instance. In the final revision the instance is part
+of the tag, and the cache is flushed at each draw start only. Either way an
+index never hits a vertex of another draw or of another instance. Hits only
+affect performance. The testbench checks that each slot holds the right vertex
+and measures the throughput and latency below.
+
+Ordering
+--------
+
+- Within a stream, triangles leave in list order.
+- The order between streams, between clusters and of completions is free.
+
+Latency and throughput
+----------------------
+
+- Latency. From the cycle in which the port takes a beat (``fetch_valid`` and
+  ``fetch_ready`` at 1) to the cycle in which ``prim_valid`` rises for a
+  triangle of that beat, at most 14 cycles. This holds when all of the beat's
+  indices hit, the slice is idle, the channel holds credits, and no bank
+  (index bits [1:0]) is asked more than twice by the beat.
+- Throughput. With all survivor bits set, a beat every cycle with the streams
+  in turn, a shader round trip of 200 cycles and setup returning credits
+  promptly, the port takes at least 8,000 index lanes per 1,000 cycles.
+
+Registers
+=========
+
+The registers are on ``hclk`` and 32 bits wide, at word offsets given by
+``ahb_haddr[11:2]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 14 50
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ID
+     - RO
+     - 0x5652_5301
+     - Block ID. Bits [7:0] hold the revision, 1 for the base revision
+   * - 0x004
+     - WAVE_TIMEOUT
+     - RW
+     - 64
+     - Bits [7:0], wave timeout in core cycles. Other bits read 0
+   * - 0x008
+     - STATUS
+     - RO
+     - status
+     - Bit 0, the core is out of reset (synchronized). Bit 1, the
+       configuration crossing is busy
+   * - 0x010
+     - LOOKUPS
+     - RO
+     - 0
+     - A read takes a snapshot of all six counters, with wait states, and
+       returns LOOKUPS
+   * - 0x014
+     - MISSES
+     - RO
+     - 0
+     - From the last snapshot
+   * - 0x018
+     - WAVES
+     - RO
+     - 0
+     - From the last snapshot
+   * - 0x01C
+     - TRIANGLES
+     - RO
+     - 0
+     - From the last snapshot
+   * - 0x020
+     - NULLS
+     - RO
+     - 0
+     - From the last snapshot
+   * - 0x024
+     - ERRORS
+     - RO
+     - 0
+     - From the last snapshot
+
+- Every access is taken as a word access of the word at ``ahb_haddr[11:2]``,
+  whatever ``ahb_hsize`` and ``ahb_haddr[1:0]`` say.
+  Unmapped offsets read 0 and ignore writes. Writes to read-only registers are
+  ignored. ``ahb_hresp`` is always OKAY.
+- A write to WAVE_TIMEOUT starts a configuration crossing to the core, during
+  which STATUS bit 1 reads 1. STATUS bit 1 also reads 1 while the core is in
+  reset and until the fabric has sent its registers again. A write to
+  WAVE_TIMEOUT while the core is out of reset and STATUS bit 1 is 1 is held
+  with ``ahb_hreadyout`` at 0 until the crossing completes, and is then taken.
+  While the core is in reset the write is taken without wait states, and the
+  value reaches the core when the registers are sent again. Values 0 to 255
+  are allowed. A small value only closes waves sooner.
+- A read of LOOKUPS holds ``ahb_hreadyout`` at 0 until the core has copied
+  all six counters (a request toggle and an acknowledge toggle), then returns
+  LOOKUPS. The other five counters then read the same snapshot without wait
+  states.
+- While the core is in reset a read of LOOKUPS returns 0 without wait states.
+  The other five counters read 0 while the core is in reset, and after it
+  leaves reset until the next read of LOOKUPS.
+- The counters count in the core domain, sum the events of all eight slices,
+  wrap at 32 bits and are cleared by the core reset.
+
+.. list-table:: Counter events
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Counter
+     - Counts
+   * - LOOKUPS
+     - Surviving indices entering a slice's window
+   * - MISSES
+     - Misses given a slot
+   * - WAVES
+     - Waves closed
+   * - TRIANGLES
+     - Triangle transfers, null transfers excluded
+   * - NULLS
+     - Null transfers
+   * - ERRORS
+     - Discarded partial triangles and ignored completions. A slice counts
+       one error a cycle, and errors that meet in one cycle wait and are
+       counted in the following cycles. Up to 64 errors of one slice can
+       wait, and any beyond that are lost
+
+Resets
+======
+
+The two resets are independent. Each may be asserted at any time,
+asynchronously at the pin, while both clocks run. No port takes a transfer
+while the logic behind it is in reset.
+
+rst_n
+-----
+
+- Minimum length 16 ``clk`` cycles.
+- While the core is in reset ``fetch_ready``, ``disp_valid``, ``cmpl_ready``
+  and ``prim_valid`` are 0. They fall one cycle before the logic behind them
+  enters reset, so no transfer is taken and then dropped.
+- Everything in flight is dropped: waves, dispatch and primitive credits,
+  queued triangles, cached tags and counters. Each primitive channel restarts
+  with 14 credits. The shader clusters and setup are reset by the same pin, so
+  both sides drop waves and credits together.
+- The fabric registers keep their values. When the core leaves reset the
+  fabric sends every configuration register again. Until that crossing
+  completes the core uses the default timeout of 64 cycles.
+- STATUS bit 0 follows the core reset through a synchronizer, two or three
+  ``hclk`` cycles late.
+- A beat offered as the reset ends waits, with ``fetch_ready`` at 0, until the
+  core is out of reset.
+
+hresetn
+-------
+
+- Minimum length 8 ``hclk`` cycles.
+- The registers return to their reset values, and the fabric side of every
+  crossing is cleared. The core keeps running and no core transfer is lost.
+  The core realigns its side of each crossing, and when the fabric leaves
+  reset it sends every configuration register again, so the core receives the
+  defaults.
+- While the fabric is in reset the slave takes no transfer, and holds
+  ``ahb_hreadyout`` at 0. A transfer started in that time waits. After
+  ``hresetn`` rises, ``ahb_hreadyout`` rises at the third rising edge of
+  ``hclk`` (two synchronizer stages and one register), and the waiting
+  transfer is taken at the next edge.
+- A transfer in progress when ``hresetn`` falls is abandoned. A write that
+  has not completed has no effect.
+
+Test mode
+---------
+
+With ``test_mode`` at 1 the reset pins drive the core and fabric resets
+directly, without their synchronizers, so that scan can control reset.
+``test_mode`` is 0 in functional mode.
+
+Where requests meet
+===================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource, or says that the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Two lookups of one index in one epoch that are waiting in the window
+       together, for example two lanes of one beat
+     - They are merged into one lookup. Both get the same slot, and the vertex
+       is dispatched at most once for them.
+   * - A later lookup of an index already given a slot in the same epoch
+     - It hits and gets the same slot while that slot's block still holds
+       the vertex. Once the block has been reused it misses and gets a new
+       slot. Both outcomes are correct.
+   * - A hit on a block that has completed and is referred to by nothing,
+       while that block is the next to be allocated
+     - The block is reserved, so the hit is treated as a miss. The vertex
+       gets a slot in the open block or the new one and is dispatched again.
+   * - A hit on a block that has completed and is referred to by nothing, not
+       the next to be allocated
+     - The block is pinned and the lookup takes the cached slot. Nothing is
+       dispatched.
+   * - Completions from several clusters to one slice in one cycle
+     - All are taken. ``cmpl_ready`` stays 1.
+   * - Two completions naming the same block in one cycle
+     - They are taken as one completion. If the block was waiting it
+       completes and no error is counted. Otherwise ERRORS counts one.
+   * - A completion for a block that is not closed and waiting
+     - Ignored. ERRORS counts one.
+   * - Partial triangles and ignored completions of one slice in one cycle
+     - Each counts one in ERRORS, over the following cycles.
+   * - A new epoch against fills still in flight
+     - When the first lookups of the new epoch reach the tags, all valid bits
+       and fill-bypass registers of the old epoch are discarded, and the fills
+       made by those first lookups are kept. No lookup of the new epoch hits a
+       vertex of the old one.
+   * - An allocation that wraps a block's 8-bit generation
+     - All tags and fill-bypass registers are flushed as at a new epoch, and
+       the fills of that cycle are kept.
+   * - End of a draw when no triangle is left to carry it
+     - A null transfer, as in End of draw.
+   * - A group that ends with one or two indices left over
+     - They are discarded and ERRORS counts one. At the end of a draw a null
+       transfer follows.
+   * - A primitive channel at zero credits
+     - That channel waits. Its slice fills its primitive queue, window and
+       input buffer, and stops returning fetch credits. Other channels go on.
+   * - A beat for a slice that has no fetch credit
+     - The beat waits at the head of the port with ``fetch_ready`` at 0, and
+       every stream waits behind it until that slice returns a credit.
+   * - Waves of several slices ready while a cluster is idle
+     - The cluster takes them in round-robin order of slices. A slice is served
+       by one cluster at a time. Which cluster takes which wave is free.
+   * - A write to WAVE_TIMEOUT while the configuration crossing is busy
+     - Wait states until the crossing completes, then the write is taken.
+   * - A read of LOOKUPS while the core runs
+     - Wait states until the core has copied the counters.
+   * - A read of LOOKUPS while the core is in reset (STATUS bit 0 at 0)
+     - Returns 0 without wait states. The other counter registers read 0
+       until the next read of LOOKUPS after the core leaves reset.
+   * - Core reset while a read of LOOKUPS waits
+     - If the core has already copied the counters, the read returns LOOKUPS
+       as usual. Otherwise it completes with 0 once STATUS bit 0 falls.
+   * - Core reset while a write to WAVE_TIMEOUT waits
+     - The write completes once STATUS bit 0 falls. The value is sent to the
+       core when it leaves reset.
+   * - A write to WAVE_TIMEOUT while the core is in reset
+     - Taken without wait states. The value is sent to the core when it
+       leaves reset.
+   * - An AHB transfer started while the fabric is in reset, or in the first
+       cycles after ``hresetn`` rises
+     - Wait states until the fabric is out of reset, then the transfer is
+       taken, as in Resets.
+
+Slice ports
+===========
+
+``vrs_slice`` runs on ``clk`` alone. Every port is registered inside the
+slice next to its pin. The top drives the fetch bus to all slices and a valid
+to each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 10 58
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - none
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - Synchronous reset, active low, already synchronized in the top and
+       registered once more inside
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - SE of the slice's clock gates
+   * - ``scan_in``
+     - in
+     - 4
+     - shift
+     - Chain inputs, stitched by the flow and unread in the RTL
+   * - ``scan_out``
+     - out
+     - 4
+     - shift
+     - Chain outputs, tied to 0 in the RTL
+   * - ``fetch_valid``
+     - in
+     - 1
+     - ``clk``
+     - The beat on the bus is for this slice
+   * - ``fetch_index``
+     - in
+     - 256
+     - ``clk``
+     - Bus, as at the top
+   * - ``fetch_survive``
+     - in
+     - 8
+     - ``clk``
+     - Bus
+   * - ``fetch_instance``
+     - in
+     - 16
+     - ``clk``
+     - Bus
+   * - ``fetch_first``
+     - in
+     - 1
+     - ``clk``
+     - Bus
+   * - ``fetch_last``
+     - in
+     - 1
+     - ``clk``
+     - Bus
+   * - ``fetch_credit``
+     - out
+     - 1
+     - ``clk``
+     - Pulse for each beat that leaves S0
+   * - ``disp_valid``
+     - out
+     - 1
+     - ``clk``
+     - One lane, sent only with a dispatch credit
+   * - ``disp_block``
+     - out
+     - 4
+     - ``clk``
+     - Block of the lane's slot
+   * - ``disp_lane``
+     - out
+     - 5
+     - ``clk``
+     - Lane of the slot
+   * - ``disp_instance``
+     - out
+     - 16
+     - ``clk``
+     - Instance ID
+   * - ``disp_index``
+     - out
+     - 32
+     - ``clk``
+     - Vertex index
+   * - ``disp_last``
+     - out
+     - 1
+     - ``clk``
+     - Last lane of the wave
+   * - ``disp_credit``
+     - in
+     - 1
+     - ``clk``
+     - Pulse returns one dispatch credit. The slice starts with 8
+   * - ``cmpl_done``
+     - in
+     - 16
+     - ``clk``
+     - Bit b, a completion for block b arrived this cycle
+   * - ``prim_valid``
+     - out
+     - 1
+     - ``clk``
+     - Transfer, sent only with a credit. The slice starts with 14
+   * - ``prim_slot``
+     - out
+     - 27
+     - ``clk``
+     - Slots of vertices 0, 1 and 2, as at the top
+   * - ``prim_last``
+     - out
+     - 1
+     - ``clk``
+     - End of draw
+   * - ``prim_null``
+     - out
+     - 1
+     - ``clk``
+     - Null transfer
+   * - ``prim_credit``
+     - in
+     - 1
+     - ``clk``
+     - Pulse returns one credit
+   * - ``cfg_timeout``
+     - in
+     - 8
+     - ``clk``
+     - Wave timeout in cycles, changed only by the configuration crossing
+   * - ``evt_lookups``
+     - out
+     - 4
+     - ``clk``
+     - Surviving indices entering the window this cycle, 0 to 8
+   * - ``evt_misses``
+     - out
+     - 3
+     - ``clk``
+     - Misses given a slot this cycle, 0 to 4
+   * - ``evt_wave``
+     - out
+     - 1
+     - ``clk``
+     - A wave closed
+   * - ``evt_triangle``
+     - out
+     - 1
+     - ``clk``
+     - A triangle transfer left
+   * - ``evt_null``
+     - out
+     - 1
+     - ``clk``
+     - A null transfer left
+   * - ``evt_error``
+     - out
+     - 1
+     - ``clk``
+     - One error counted this cycle. Errors that meet in one cycle are sent
+       in the following cycles
+
+The slice keeps these rules at its own ports:
+
+- The top raises ``fetch_valid`` for a slice only while it holds one of that
+  slice's four fetch credits. The slice returns ``fetch_credit`` for every
+  beat that leaves S0, whether it was buffered, bypassed or dropped.
+- The top's dispatch FIFO for a slice has eight entries and returns
+  ``disp_credit`` on each pop.
+- ``prim_credit`` pulses come from the top's registers, one per returned
+  setup credit, in the order of the transfers.

@@ -1,0 +1,917 @@
+========================
+Barito-VRS specification
+========================
+
+Barito-VRS sits between the position-only pass and triangle setup of our
+tile-based GPU. The first pass leaves one survivor bit per primitive. For each
+surviving triangle we fetch its three indices, shade each unique vertex once in
+a 32-lane attribute-shader wave, and hand the triangle to setup as three
+attribute slots, in list order within its tile stream. There is one block per
+GPU, built in ASAP7 for an 800 MHz core clock.
+
+The index fetch response arrives as one 256-bit beat a cycle with eight 32-bit
+indices, their survivor bits, an instance ID and a stream number. The top sends
+each beat to the slice of its stream. A slice compacts the surviving indices,
+looks them up in a direct-mapped reuse cache of 512 tags, packs the misses into
+waves for the shader clusters, and releases a triangle once the waves holding
+its three vertices have completed. The top also holds the dispatch crossbar to
+the four shader clusters, the completion return, the primitive outputs to setup
+and the AHB-Lite registers.
+
+What is seen at the ports and registers, including the reset behaviour and the
+outcome wherever requests meet, is given in the Interface specification. This
+document says how the block is built and derives its main sizes and margins.
+
+Levels and revisions
+====================
+
+The block is built as two levels:
+
+- ``vrs_slice`` is hardened once and placed eight times, as ``u_slice0`` to
+  ``u_slice7``. Tile stream k is served by slice k.
+- ``vrs_top`` holds the eight slices, the fetch distribution, the dispatch
+  crossbar, the completion router, the primitive outputs, the fabric-clock
+  registers and the crossings between the two clocks.
+
+Both levels have the modes ``func`` and ``shift``.
+
+There are two revisions, selected as the variant ``rev`` of each level's
+sign-off configuration:
+
+- ``base`` keeps the instance ID out of the tag key. Each change of instance
+  starts a new epoch, which flushes the reuse cache.
+- ``final`` adds the 16-bit instance ID, already on the index port, to the tag
+  key, so vertices are reused across the instances of a draw. A change of
+  instance still starts a new group of triangles but no longer a new epoch. We
+  expect about 8% more slice logic (27,000 cells, estimate), mostly in the tag
+  compare and the fill bypass.
+
+The final revision waits for the driver team's approval, so both revisions are
+delivered. It is a patch in ``eco/`` that make applies to a copy of the frozen
+base RTL. It is built into the base revision's partition outline, pins, top
+floorplan and M6 reservation, with every target unchanged, and its sign-off
+configuration carries a ``[frozen]`` table against the base database.
+
+Top units
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Work
+   * - ``vrs_fetch_in``
+     - Port input register, a skid buffer so that ``fetch_ready`` is
+       registered, one credit counter per slice (four credits, one for each
+       beat of the slice's input buffer) and the broadcast register at the west
+       end. The broadcast register drives one eastward bus that every slice
+       taps, with a one-hot valid per slice. A beat whose slice has no credit
+       waits at the head of the port, so all streams wait behind it.
+   * - ``vrs_dispatch_xbar``
+     - One FIFO of eight lanes per slice, with a dispatch credit returned to
+       the slice on each pop. Each cluster, when idle, picks round robin a
+       slice whose FIFO is not empty and which no other cluster holds, and
+       forwards that slice's lanes until ``disp_last``. The port output
+       registers load when ``disp_ready`` allows.
+   * - ``vrs_cmpl_router``
+     - Registers the completion inputs, decodes each valid completion into a
+       16-bit block mask for its slice, ORs the masks of the four clusters and
+       registers the result for each slice.
+   * - ``vrs_prim_out``
+     - Register stages from each slice to the east edge (at most three,
+       including the port register) and the ``prim_credit`` pulses registered
+       back to each slice.
+   * - ``vrs_ahb_regs``
+     - AHB-Lite slave and the registers, on ``hclk``.
+   * - ``vrs_cdc``
+     - Configuration crossing by request and acknowledge toggles, counter
+       snapshots on read, the reset synchronizers and the reset status
+       crossings.
+   * - ``vrs_event_counters``
+     - Sums the event outputs of the eight slices into six 32-bit counters on
+       ``clk``.
+
+Slice pipeline
+==============
+
+Every slice port is registered next to its pin. A slice sees the fetch beat on
+the broadcast bus with its own valid, and returns one credit for each beat that
+leaves S0, whether the beat was buffered, bypassed or dropped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Stage
+     - Unit
+     - Work
+   * - S0
+     - ``vrs_slice_input``
+     - Input register and a four-beat buffer in flip-flops, bypassed when
+       empty.
+   * - S1
+     - ``vrs_compactor``
+     - Drops the lanes whose survivor bit is 0 and compacts the rest in lane
+       order. Flags the start of a group (``fetch_first``, or an instance other
+       than the previous beat's) and the start of an epoch (the same as a new
+       group in the base revision, ``fetch_first`` alone in the final). A beat
+       with no survivor passes as a marker if it has ``fetch_first`` or
+       ``fetch_last`` and is dropped otherwise.
+   * - S2
+     - ``vrs_steer``
+     - Writes the compacted indices into a window of 12 entries (first
+       cycle). For each bank, picks the oldest waiting entry whose epoch equals
+       the head entry's epoch, registers the four picks and launches the tag
+       macro reads (second cycle). Waiting entries of the same epoch with the
+       same index as a lookup are merged into it and take its result.
+   * - S3
+     - ``vrs_tag_bank`` (four), ``vrs_alloc``
+     - Tag compare, fill bypass, pin-or-miss, slot allocation and the fills.
+       This is the one-cycle loop. Results go back to the picked entry and to
+       every entry merged into it.
+   * - S4
+     - ``vrs_assembler``
+     - Walks the window head in order. A triangle leaves when its three
+       entries have their slots. Applies the group and end-of-draw rules, one
+       triangle or one null transfer a cycle, and asks for the open wave to
+       close at the end of a draw.
+   * - S5
+     - ``vrs_prim_queue``
+     - Queue of 128 triangles with a bypass register when empty. The head
+       leaves when its three blocks have completed and a setup credit is held.
+   * - S6
+     - ``vrs_slice``
+     - Output registers for primitives, dispatch and events.
+   * - side
+     - ``vrs_wave_batcher``
+     - A funnel of eight entries takes up to four misses a cycle and writes
+       one a cycle into the index queue. Closed waves are dispatched one lane
+       a beat, each with a dispatch credit. A wave closes when its block is
+       full, on the wave timeout, or at the end of a draw.
+
+Latency
+-------
+
+The latency limit is 14 cycles for an all-hit triangle on an idle slice
+(Interface specification, Latency and throughput). We count register stages
+from the cycle in which the port accepts the beat, which is cycle 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Path
+     - Cycles
+   * - Top input register and broadcast register
+     - 2
+   * - Slice fastest path (S0, S1, window write, pick and tag read, S3, the
+       queue head register, which S4 loads directly when the queue is empty,
+       and the output register)
+     - 7
+   * - Slice, wait for a second lookup in one bank, which the limit allows
+     - 1
+   * - ``vrs_prim_out`` stages to the east edge, port register included, at
+       most
+     - 3
+   * - First triangle of a beat, worst case
+     - 13
+   * - Second triangle, one cycle behind the first in S4
+     - 14
+
+Within this budget the fastest triangle takes at most 12 cycles. The slice's
+budget is eight cycles for
+the first triangle of a beat, seven stages and one wait. S4 releases one
+triangle a cycle, so the second triangle of a beat takes one cycle more than
+the first and reaches the limit of 14 when the first has waited on a second
+lookup. An eighth register stage on the slice's fastest path would therefore
+break the limit.
+
+With two banks, four indices of one beat can fall in one bank (for example the
+triangles (0,1,2) and (4,5,6)), and the second triangle takes 15 cycles. A
+count below four therefore also folds the compactor into S0 to win that cycle
+back.
+
+Throughput
+----------
+
+- The top forwards one beat a cycle, which is eight index lanes a cycle.
+- A slice looks up four indices a cycle, one per bank. It absorbs a beat every
+  two cycles for a short burst (the four-beat buffer) and one beat in eight
+  cycles sustained, which is its share when the streams take turns.
+- Eight lookups a cycle are 8 / 3, about 2.7 list triangles a cycle for the
+  block, and about 0.33 triangles a cycle for one slice.
+- A slice writes one miss a cycle into its index queue, and the four clusters
+  take one lane a beat each, four lanes a cycle in all. The block therefore
+  sustains eight lookups a cycle with up to 50% misses.
+- A fetch credit comes back about five cycles after its beat was sent
+  (estimate, for the broadcast register, S0, the credit register and the top's
+  counter). Four credits therefore carry 0.8 beats a cycle per slice, above
+  the burst rate of 0.5.
+- The 14 setup credits let a channel send one transfer a cycle while setup's
+  credit loop is at most 14 cycles, and the sustained 0.33 transfers a cycle
+  while the loop is at most 42 cycles.
+
+The primitive queue must hide the time from a triangle's first miss to its
+last completion. At 0.33 triangles a cycle, 128 entries last 384 cycles. Of
+that, filling a wave takes up to 64 cycles (the default timeout, and also the
+time to collect 32 misses at 0.5 misses a cycle) and sending its 32 lanes
+takes 32 cycles. That leaves about 290 cycles for the shader round trip before
+the queue limits throughput. The workload run uses a round trip of 200 cycles.
+
+Memories
+========
+
+All memories are the kit's ``fakeregfile`` 1R1W macros behind our wrappers
+(``vrs_tag_ram``, ``vrs_index_ram``, ``vrs_prim_ram``). We simulate them with
+our own models, because the kit's model has other ports than its LEF and
+Liberty. A read of the word being written at the same edge returns the old
+word, and the read data holds until the next read. The design never depends on
+such a read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 56
+
+   * - Macro
+     - Per slice
+     - Total
+     - Use
+   * - ``fakeregfile_128x64``
+     - 4
+     - 32
+     - Tag banks, 128 sets each, 512 direct-mapped tags in all
+   * - ``fakeregfile_64x64``
+     - 1
+     - 8
+     - Index queue, one miss a word, two waves deep
+   * - ``fakeregfile_128x64``
+     - 1
+     - 8
+     - Primitive queue, one triangle a word
+
+An index selects its bank with bits [1:0], its set with bits [8:2], and keeps
+bits [31:9] as the 23-bit tag. A slot is 9 bits, the block in [8:5] and the
+lane in [4:0].
+
+.. list-table:: Word layouts (bits not listed are written as 0)
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Memory
+     - Bits
+     - Field
+   * - Tag bank
+     - [22:0]
+     - Tag, index bits [31:9]
+   * -
+     - [31:23]
+     - Slot
+   * -
+     - [39:32]
+     - Generation of the slot's block when the tag was written
+   * -
+     - [55:40]
+     - Instance ID, final revision only
+   * - Index queue
+     - [31:0]
+     - Vertex index
+   * -
+     - [47:32]
+     - Instance ID
+   * - Primitive queue
+     - [26:0]
+     - Slots of vertices 0, 1 and 2, vertex 0 in [8:0]
+   * -
+     - [27]
+     - End of draw
+   * -
+     - [28]
+     - Null transfer
+
+The tag valid bits (128 per bank) are flip-flops, so that all 512 tags can be
+flushed in one cycle and reset needs no scrub of the macros.
+
+Each macro clock pin has its own clock gate, ``rclk`` enabled by the read
+enable and ``wclk`` by the write enable. The Liberty model charges 1.345 pJ on
+every edge of either clock pin. With free-running clocks that is
+2 x 1.345 pJ x 800 MHz x 2 pins = 4.3 mW a macro, about three times the
+1.5 mW that the IR analysis adds to each macro.
+
+Hazards and how we build them
+=============================
+
+Epochs
+------
+
+An epoch is a stream's draw from its ``fetch_first`` and, in the base
+revision, each instance within it. Window entries, fills and bypass registers
+carry a 2-bit epoch number. S2 picks and merges only within the head entry's
+epoch, so lookups of two epochs never meet in S3. When the lookups entering S3
+carry an epoch other than S3's current one, every tag is treated as invalid in
+that cycle. At the end of that cycle all valid bits and bypass registers are
+cleared, and then that cycle's own fills are written. A lookup of one draw
+therefore never hits a vertex of an earlier draw, or, in the base revision, of
+another instance.
+
+Two bits are enough only with two more rules:
+
+- The number advances only past an epoch that holds a lookup. Draws with no
+  survivor pass the window as markers and never reach S3. Without this rule
+  three such draws between two draws with survivors would bring the number
+  back to the value that S3 holds, and the later draw would hit the earlier
+  one's tags.
+- A push that would give the window a fifth live epoch waits, because two bits
+  cannot tell that epoch from the head's.
+
+The S3 loop
+-----------
+
+The four lookups of a cycle must see the fills, merges and allocation of the
+cycle before, so tag compare, hit select, miss count and allocation close in
+one cycle. We keep that loop short in three ways:
+
+- Fills reach the macro through a register, and a read at the edge of a write
+  returns the old word, so the macro lags S3 by two cycles. Two bypass
+  registers per bank hold the fills of the last two advancing S3 cycles (set,
+  index and slot) and freeze while S3 stalls. If a lookup's set equals a
+  bypass fill's set, the macro word and valid bit are ignored, and the lookup
+  hits exactly when its index equals that fill's index, the newer fill taking
+  precedence. Otherwise it hits when the valid bit is set, the tag matches and
+  the stored generation equals the current generation of the stored block.
+- The bypass compare starts from registers and runs in parallel with the macro
+  read. Only the tag compare, the hit select, the miss prefix count and the
+  slot and block update come after the macro output.
+- The next block, its reservation and all stall decisions come from
+  registered state, so no path runs from a hit through the miss count and the
+  allocation back to another hit in the same cycle.
+
+The loop budget at SS, 0.63 V and 100 C in LVT cells is below. Gate delays are
+taken from the kit's SS Liberty (a NAND2xp5 with 40 ps input slew and 2.9 fF
+load is 31 ps, an XNOR2xp5 about 48 ps), rounded up to 35 ps a level and
+50 ps an XNOR for wire load. All figures are estimates until the first
+placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Step
+     - ps (estimate)
+   * - Macro clock behind its clock gate, later than the capturing flops
+     - 40
+   * - Macro clock to output, 218 ps plus a 10% derate because the macro has
+       a typical-only model
+     - 240
+   * - Generation select by the block field of the word, 16 to 1, three levels
+     - 105
+   * - Tag and generation compare, 31 bits, an XNOR and three levels
+     - 155
+   * - Hit select against the bypass, and pin-or-miss, two levels
+     - 70
+   * - Miss prefix count over the four banks and lane select, four levels
+     - 140
+   * - Slot write to the window and block state update, four levels with
+       fanout
+     - 140
+   * - Wire across the four banks, about 60 um
+     - 40
+   * - 5% OCV on the 650 ps of logic and wire above
+     - 33
+   * - Setup of the scan flop (SDFHx1 at SS)
+     - 25
+   * - Setup uncertainty
+     - 40
+   * - Total
+     - 1,028
+
+Against the 1,250 ps period this leaves about 220 ps (estimate). The final
+revision widens the tag compare by 16 bits to 47. We budget one more level for
+it (35 ps and its OCV), which leaves about 185 ps. The bypass compare also
+widens by 16 bits, to 55. Starting from registers it ends about 250 ps after
+the clock edge, well before the hit select needs it at about 540 ps. In RVT
+cells, about 1.35 times slower in the same Liberty, the same
+logic gives about 1,270 ps, so the loop has no margin in RVT and is built in
+LVT first. The base revision must close with the final revision's extra level
+visible as margin in its reports.
+
+Allocation and reservation
+--------------------------
+
+A slice has 16 slot blocks of 32 lanes, one wave each. Misses of a cycle take
+consecutive lanes of the open block in bank order, and those that do not fit
+go to the next block.
+
+- The next block is chosen every cycle from registered state, as the first
+  free block at or after the block after the open one, the open block
+  excluded.
+- It is opened (generation plus one, completion cleared, lanes from 0) only if
+  it is still free in the registered state of the cycle in which it is opened.
+  That state includes the pins of the cycle before. Otherwise S3 stalls and a
+  next block is chosen again.
+- It is reserved in every cycle whose misses could spill into it, which is
+  when the cycle's lookups outnumber the open block's free lanes, when no
+  block is open, and when a close is pending. A hit on a reserved free block
+  is treated as a miss. This breaks the case in which a hit pins the block
+  that the same cycle's misses open.
+- S3 stalls, from registered state only, when its lookups may need the next
+  block and none is valid and free, when the funnel has fewer than four free
+  entries, or when the open block may fill and the close FIFO is full. S2
+  holds with it.
+
+Pin-or-miss
+-----------
+
+A block is free when its wave has completed, nothing refers to it and it is
+not open. Its tags stay valid until it is opened again, when its generation
+moves on. A hit on a free block that is not reserved pins it, because the
+entry's slot refers to it from the next cycle. A hit on a block that is not
+free is an ordinary hit. Because the window holds fewer than 16 results, its
+pins can never hold every block, so an allocation always completes.
+
+References
+----------
+
+A block is referred to by:
+
+- each window entry that holds a slot in it (``window_ref``),
+- each triangle in the primitive queue,
+- each triangle sent to setup whose credit has not come back.
+
+The queue keeps a count per block, raised by one per slot when a triangle
+enters and lowered when that transfer's credit returns. An in-flight FIFO of
+14 entries keeps the blocks of the transfers awaiting credits. In the cycle in
+which a triangle's entries leave the window, the queue counts its blocks, so a
+reference is never lost between the two.
+
+Out-of-order completion and the wave timeout
+--------------------------------------------
+
+Waves complete in any order. The head of the primitive queue waits until the
+blocks of its three slots have completed. A head can also wait on the open
+block, whose wave closes only when full, at the end of the draw, or on the
+timeout. The timeout counts cycles from the open block's first lane and asks
+for a close when it reaches ``WAVE_TIMEOUT`` (default 64), so the head never
+waits on a partial wave that no further miss will close.
+
+A completion sets the completion bit of a block that is closed and waiting.
+Any other completion is ignored and counted as an error.
+
+Generation wrap flush
+---------------------
+
+Block generations are 8 bits. Without a flush, a tag written 256 generations
+earlier could hit a reused slot. In any cycle in which the reserved next block
+would wrap its generation to 0 if opened, all tags and bypass registers are
+flushed as at an epoch, and only that cycle's own fills are kept. The flush is
+decided from registered state before the misses are known, so it can come one
+cycle before the block is opened, which costs hits and nothing else.
+
+Close records through the batcher
+---------------------------------
+
+A full block closes at once. A close request from the timeout or from the end
+of a draw sets a pending close, and the open block, if it holds lanes, closes
+at the next S3 cycle. The close record (block and lane count) enters the
+batcher's close FIFO of four entries after the block's last miss. When one
+cycle carries a close and misses for the next block, the close sits between
+them. The batcher dispatches a wave only after all its misses have passed the
+funnel into the index queue, so a timeout close never sends a lane whose index
+is still in the funnel.
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+- ``clk`` is the core clock, 1.25 ns. ``hclk`` is the fabric clock, 2.5 ns,
+  used in the top only and asynchronous to ``clk``. In ``shift`` both run at
+  10 ns.
+- Setup is timed at SS, 0.63 V and 100 C with 5% OCV, hold also at FF. The
+  clock uncertainty is 40 ps for setup and 10 ps for hold.
+- ``clk`` enters at the west edge on the spine centreline. A trunk runs to the
+  die centre and branches as an H to the eight partition clock pins, each at
+  the middle of its partition's spine edge. The top's own registers are
+  balanced to the partitions' internal insertion delay, taken from their
+  timing models.
+- Inside a slice each macro clock pin is driven by its own gate, and the gates
+  hang on the register tree, so the macros are clocked with the flops that
+  launch their addresses and data.
+- Clock gates are our wrapper around ``ICGx1_ASAP7_75t_R``. Every register
+  group of 16 bits or more with a load enable is gated.
+- ``hclk`` enters at the west edge with the AHB-Lite pins. It clocks only the
+  AHB-Lite registers and the fabric side of the crossings, at the west end of
+  the spine.
+
+Crossings
+---------
+
+Every signal between ``clk`` and ``hclk`` passes a two-stage synchronizer
+(``vrs_sync``, plain flops without reset), or is data held steady while a
+synchronized toggle crosses:
+
+- configuration, a request toggle from ``hclk`` to ``clk`` with the 8-bit
+  timeout held steady, and an acknowledge toggle back,
+- counter snapshot, a request toggle to ``clk``, and an acknowledge toggle to
+  ``hclk`` with the six 32-bit counters held steady in a copy,
+- each domain's reset state to the other domain, which the status register and
+  the realignment of the toggles use.
+
+Every path between the two clocks, data included, is bounded by a maximum
+delay of 1.25 ns. The data therefore settles within one core cycle, before a
+toggle can pass two synchronizer stages.
+
+Resets
+------
+
+Each clock domain has its own active-low reset pin. Assertion may be
+asynchronous at the pin. Each pin passes a two-stage synchronizer in the top.
+The synchronizer output closes that domain's ports at once, and one register
+later it becomes the synchronous reset of the domain's logic, so no transfer is
+taken and then dropped. Each slice registers the core reset once more. Every
+flop therefore maps to a scan flop. Clocks run during reset. What each reset
+does at the ports is given in the Interface specification, Resets. In
+short:
+
+- ``rst_n`` clears the whole core domain, waves and credits in flight,
+  queued triangles, cached tags and counters. The clusters and setup share
+  this reset, so both sides drop waves and credits together. The fabric
+  registers keep their values and are sent again when the core leaves reset.
+- ``hresetn`` clears the fabric registers to their defaults and the fabric
+  side of every crossing. The core keeps running, realigns its side of each
+  crossing, and receives the defaults when the fabric sends every
+  configuration register again.
+
+The minimum lengths are 16 ``clk`` cycles for ``rst_n`` and 8 ``hclk`` cycles
+for ``hresetn``, both 20 ns. Inside a domain a synchronous reset clears every
+pipeline stage, FIFO and credit counter at the first edge at which it is seen,
+so the length is set by the crossings. Before the logic of a domain leaves
+reset, the other side must have seen the reset, cleared its toggles, and the
+cleared toggles must have passed the synchronizers back. The tables give the
+worst case of that chain, with each synchronizer taking up to three edges of
+its clock because the signal it samples is asynchronous to it. Leaving reset
+takes at least three edges of the domain's clock after the pin rises (two
+synchronizer stages and the reset register), and that time counts toward the
+chain.
+
+.. list-table:: ``rst_n``
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Step
+     - ns
+   * - Pin through the core synchronizer, three ``clk`` edges
+     - 3.75
+   * - Core reset register
+     - 1.25
+   * - Core reset state through the fabric synchronizer, three ``hclk``
+       edges
+     - 7.5
+   * - Fabric clears its request toggles and ends a waiting counter read
+     - 2.5
+   * - Cleared toggles through the core synchronizers, three ``clk`` edges
+     - 3.75
+   * - Chain
+     - 18.75
+   * - Less the core's release, three ``clk`` edges
+     - 3.75
+   * - Shortest pin low time, 12 ``clk`` cycles, against 16 (20 ns)
+     - 15
+
+.. list-table:: ``hresetn``
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Step
+     - ns
+   * - Pin through the fabric synchronizer, three ``hclk`` edges
+     - 7.5
+   * - Fabric reset register
+     - 2.5
+   * - Fabric reset state through the core synchronizer, three ``clk`` edges
+     - 3.75
+   * - Core clears its acknowledge toggles
+     - 1.25
+   * - Cleared toggles through the fabric synchronizers, three ``hclk``
+       edges
+     - 7.5
+   * - Chain
+     - 22.5
+   * - Less the fabric's release, three ``hclk`` edges
+     - 7.5
+   * - Shortest pin low time, 6 ``hclk`` cycles, against 8 (20 ns)
+     - 15
+
+Both resets therefore have 5 ns of margin. The slice's extra reset register
+holds the slice logic in reset one cycle longer and is not on either chain.
+
+With ``test_mode`` at 1 the raw pins drive the synchronized resets, so that
+scan can control reset. ``test_mode`` is 0 in functional mode.
+
+Test
+====
+
+- The design has full scan. Flops are swapped to SDFH scan flops and stitched
+  by location by our own scripts, one clock domain per chain.
+- A slice has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``.
+- The top's scan ports are 36 wide. Bits [4k+3:4k] carry the four chains of
+  slice k, bits [34:32] the top's three ``clk`` chains and bit [35] its
+  ``hclk`` chain.
+- In the RTL ``scan_out`` is tied to 0 and ``scan_in`` is unread. The flow
+  stitches the chains.
+- Every clock gate has its SE pin on ``scan_en``, so all gated clocks run
+  during shift. The macros are clocked during shift as well, and their
+  contents are not kept across a scan load.
+- No chain ends on the first stage of a synchronizer.
+- Shift runs at 100 MHz. Chain lengths are measured after stitching, and a
+  shift simulation passes through every chain.
+
+Floorplan
+=========
+
+Partitions and die
+------------------
+
+Two rows of four partitions flank a west-east spine. The north row holds
+slices 0 to 3 from west to east and is placed R0. The south row holds slices 4
+to 7 and is placed MX. In its own orientation a slice has all its pins on its
+south edge, so in both rows the pin edge faces the spine.
+
+The slice outline is an estimate until the first synthesis:
+
+- 25,000 cells are about 3,700 um2 of standard cells.
+- The macros are 5 x 8.36 x 33.6 um = 1,404 um2 plus 8.36 x 28.0 um
+  = 234 um2, 1,640 um2 in all.
+- Utilization is standard-cell area (logic, buffers and clock tree, without
+  taps, fill and decap) over the core area less the macros, measured on the
+  routed database. At 50% the core is 1,640 + 3,700 / 0.5 = 9,040 um2.
+- At 1.6:1 that is about 120 x 75 um. We use 278 rows of 0.27 um (75.06 um),
+  an even count, so that mirrored copies keep their rail order.
+- The final revision's 8% more logic is 4,000 um2 of cells in the same
+  7,370 um2, which is 54%.
+
+Channels between partitions are 6 um, and between a partition and the die edge
+4 um. They hold wires and no cells, because rows narrower than 14 um beside a
+macro or partition edge get no taps. The die estimate is:
+
+- width 4 + 4 x 120 + 3 x 6 + 4 = 506 um,
+- height 4 + 75 + 24 + 75 + 4 = 182 um, with a spine of 24 um.
+
+Spine
+-----
+
+The spine is the top's placement region and is sized by its routing. The
+worst cut is across the spine at the middle of the die, with the crossbar and
+the completion router at the centre and the event counters at the west end:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Wires across the middle cut
+     - Count
+   * - Fetch bus (256 index, 8 survivor, 16 instance, first, last), valids and
+       credits of the four east slices
+     - 290
+   * - Dispatch from the four west slices, 59 bits and a credit each
+     - 240
+   * - Primitives from the four west slices, 30 bits and a credit each
+     - 124
+   * - Dispatch to the two west clusters, 62 bits and ready each
+     - 126
+   * - Completions from the two west clusters, 8 bits and ready each
+     - 18
+   * - Completion masks to the four west slices
+     - 64
+   * - Events from the four east slices, 11 bits each
+     - 44
+   * - Timeout configuration, scan chains of the east slices, reset and scan
+       enable
+     - 43
+   * - Total (estimate)
+     - 949
+
+The horizontal layers of the kit are M4 at a pitch of 0.048 um (20.8 tracks
+per um) and M6 at 0.064 um (15.6 tracks per um), 36.5 tracks per um together.
+
+- The spine's own M4 and M6 at 24 um give 875 tracks.
+- The M6 reservation over the spine-facing third of the eight partitions,
+  25 um on each side, adds 2 x 25 x 15.6 = 781 tracks.
+- We plan to use two thirds of the 1,656 tracks for through wires, leaving the
+  rest for the top's own local wiring, pin access and power vias. That gives
+  about 1,100 usable tracks, and the 949 wires use 86% of them (estimate).
+- Without the reservation the spine would need 949 / (2/3 x 36.5) = 39 um.
+- The top's own logic (14,000 cells, about 2,100 um2, estimate) fills about
+  17% of the 24 x 498 um spine.
+
+The global route of the top and its congestion map check this before detailed
+routing.
+
+Fetch bus
+---------
+
+The fetch bus runs one way. The beat is registered at the west end and one
+bus runs east past all eight slices, which tap it. Nothing of the bus returns
+west. It covers 480 um in about 330 ps with repeaters (estimate, about
+0.69 ps per um), well inside a cycle.
+
+Pins
+----
+
+- Fetch and AHB-Lite pins are on the west edge of the die, primitive pins on
+  the east edge.
+- Clusters 0 and 1 are on the north edge and clusters 2 and 3 on the south
+  edge. Each cluster's dispatch and completion pins sit at the mouth of the
+  channel between partitions 0 and 1 or 2 and 3 of its row.
+- A slice has 421 signal pins (284 fetch, 60 dispatch, 16 completion, 31
+  primitive, 8 configuration, 11 events, and clock, reset, scan enable and
+  eight scan pins). At every second M5 track (0.096 um) the 120 um edge has
+  1,250 slots, so the pins take about a third of the edge.
+- Pins are ordered along the edge by function. Fetch pins take the middle of
+  the edge in front of the tag banks, dispatch pins the west end in front of
+  the index queue and primitive pins the east end in front of the primitive
+  queue. The clock pin is at the middle of the edge.
+
+M6 reservation
+--------------
+
+The top reserves the M6 tracks over the spine-facing third of every
+partition. Inside a slice that band, 25 um deep, has an M6 routing blockage
+and no M6 straps. Bank steering sits on that edge and must route on M2 to M5.
+
+Inside a slice
+--------------
+
+- The six macros stand upright along the back edge, in mirrored pairs whose
+  pin edges face a shared logic channel at least 14 um wide. The macro pins
+  are on M4 along one long side.
+- The four tag banks are in the middle over the lookup logic, the index queue
+  at the west end and the primitive queue at the east end.
+- The macros take 6 x 8.36 = 50.2 um of the 120 um back edge, and with three
+  channels of 14 um the pairs take 92.2 um. A gap of less than 14 um beside a
+  macro is blocked for placement.
+- The macros are 33.6 um tall. With the 25 um band in front of them that is
+  58.6 um of the 75 um height, so no macro lies under the reservation.
+
+Power
+=====
+
+- Partitions use M1 and M2 rails, M5 straps, and M6 straps over the back two
+  thirds only. Their power pins are on M6. The macros' power pins are M4
+  stripes, reached by the M5 straps.
+- The top uses M7 straps for the drops to the partitions and the spine, and an
+  M8 and M9 mesh. Signal routing in the top stops at M7.
+- The mesh is fed at bump positions on M9. In the first plan each rail has a
+  bump every 40 um in both directions, and each bump is modelled as the points
+  on the M9 straps under a 16 um pad.
+
+IR drop
+-------
+
+Static IR drop is limited to 2% per rail with 1.5 mW added to each macro's own
+power. The drops of the two levels add, so the limit is shared as 0.8% in a
+slice and 1.2% in the top. At the typical 0.7 V at which the drop is analyzed
+that is 14 mV per rail, 5.6 mV in the slice and 8.4 mV in the top. The top
+carries the whole die current from the bumps to the partition pins, so it has
+the larger share.
+
+.. list-table:: Power estimate for IR planning
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Item
+     - mW (estimate)
+   * - Six macros at the 1.5 mW added for the analysis, per slice
+     - 9.0
+   * - Macro clock edges at the workload rates, per slice. About 3.2 gated
+       accesses a cycle (one tag read, half a fill, half an index queue write
+       and read, a third of a primitive queue write and read) at
+       2 x 1.345 pJ and 800 MHz
+     - 6.8
+   * - Logic and clock tree, per slice
+     - 5
+   * - Slice
+     - 21
+   * - Die, eight slices and 10 mW for the top
+     - 177
+
+At 0.7 V the die draws about 250 mA per rail. The 40 um plan puts 12 x 4 = 48
+bumps per rail on the 506 x 182 um die, with the two rails offset by 20 um, so
+each bump carries about 5 mA.
+
+Inside a slice the longest supply path is in the M6-free band, which is fed
+over M5 alone from the M6 straps at its back edge, 25 um away from the pin
+edge. The slice's IR run feeds the slice at its M6 pins, so this drop is part
+of the slice's share. We give the band a third of that share, 1.9 mV:
+
+- The band holds about 40% of the logic, about 2 mW or 2.9 mA (estimate).
+- The kit's RC setting for M5 is 19.3 ohm per um at 0.024 um width, which is
+  0.46 ohm per square.
+- A strap fed at one end with its load spread along it drops
+  I x R / 2, so each rail needs about
+  2.9 mA x 0.46 x 25 / (2 x 1.9 mV) = 8.9 um of M5 width across the 120 um
+  band, 7% of the M5 tracks per rail, which leaves most of M5 to bank
+  steering.
+
+The top's sign-off configuration gives each ``vrs_slice`` instance its
+measured power, the 1.5 mW per macro included, drawn at its M6 pins.
+
+Sizes at the first synthesis
+============================
+
+The figures in this document rest on the estimates below. The measured values
+are entered here after the first synthesis, and the tag bank count is fixed
+then (four planned, two to four accepted).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Estimate
+     - First synthesis
+   * - Tag banks per slice
+     - 4
+     - not yet synthesized
+   * - Slice cells
+     - 25,000
+     - not yet synthesized
+   * - Slice standard-cell area
+     - 3,700 um2
+     - not yet synthesized
+   * - Top cells, own logic
+     - 14,000
+     - not yet synthesized
+   * - Slice outline at 50%
+     - 120 x 75 um
+     - not yet synthesized
+
+Verification plan
+=================
+
+The self-checking top-level testbench is written from the Interface
+specification and checks every port against its rules. The slot-block
+protocol and the S3 pipeline are model-checked in Murphi before their RTL is
+written (``make model``, outside CI). Each counterexample a model finds becomes
+a testbench case. Model sizes and what each model leaves out are recorded here
+with their first results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run or model
+     - What it covers
+   * - workload
+     - Sustained traffic, all survivor bits set, streams in turn, 200-cycle
+       shader round trip, setup returning credits promptly. Prints
+       ``FIGURE lookups_per_kcycle`` and gives the activity for power and IR.
+   * - latency
+     - All-hit beats on an idle slice with setup credits held. Prints
+       ``FIGURE hit_latency_cycles``.
+   * - random
+     - Random survivor bits, streams, cluster stalls, completion order and
+       credit return against the reference model.
+   * - draws
+     - Back-to-back draws and instance changes on one stream that reuse
+       indices, with draws of no survivor between them. Checks that no epoch
+       hits a vertex of another.
+   * - sparse
+     - Single-stream traffic spaced so that each beat bypasses the input
+       buffer, for longer than the fetch credit count. Also head-of-line
+       waiting on a slice without credits.
+   * - culled
+     - Culled tails, draws with no survivor, marker beats, partial triangles
+       and null transfers. Counts one end of draw per channel per draw.
+   * - instanced
+     - Instanced small meshes with waves that span instances. Measures lookups
+       per cycle.
+   * - blocks
+     - Slot-block corner cases: a triangle whose middle index hits the next
+       block, hits on the reserved block, a pin in the cycle the block is
+       chosen, a tiny ``WAVE_TIMEOUT``, generation wrap, stray and
+       simultaneous completions.
+   * - resets
+     - Each reset alone in mid-traffic, both together, at the minimum length,
+       from a random start state, in each cycle of a crossing transfer, and an
+       access in the first cycle after each reset ends.
+   * - ahb
+     - Register reset values, unmapped offsets, counter snapshots and their
+       wait states, a write while the configuration crossing is busy, and a
+       counter read while the core is in reset.
+   * - slot-block protocol model
+     - Allocate, fill, dispatch, complete, pin and release as messages, where
+       a message that a state does not expect is an error. Checks that a slot
+       named by a triangle is not reused, that it holds the vertex named, the
+       order within a stream, and freedom from deadlock.
+   * - S3 pipeline model
+     - S2 and S3 cycle by cycle with the tag, valid, bypass and block tables
+       and only the stalls and bypasses stated here. Checks epochs, the fill
+       bypass, reservation, opening a block that was pinned, generation wrap
+       and the absence of a loop from hit to allocation.
+
+Beyond the testbench, ``signoff`` checks the RTL and netlists, coverage,
+mutants, equivalence, crossings, timing, layout and IR drop. Our own scripts
+cover the scan shift simulation, a four-state reset simulation, flat timing
+across the hierarchy, utilization, channels, Vt mix and the floorplan rules.
