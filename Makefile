@@ -24,3 +24,44 @@ lint:
 	! grep -A3 -E '^%(Warning|Error)[^:]*: rtl/' $(BUILD)/lint/lint.log
 
 include flow/flow.mk
+
+# FUNCTION AND EARLY SIGN-OFF
+# Each signoff run gets its own folder, since a run empties it first.
+CI_OUT := $(BUILD)/ci
+FUNCTION_CHECKS := lock,design,bench,mutants
+
+.PHONY: function-top function-slice early-slice early-top ci model
+
+function-top:
+	$(SIGNOFF) run signoff/vrs_top.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(CI_OUT)/function_top
+
+function-slice:
+	$(SIGNOFF) run signoff/vrs_slice.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/function_slice
+
+early-slice: slice-global-place
+	$(SIGNOFF) run signoff/vrs_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb -j $(THREADS) --out $(CI_OUT)/early_slice
+
+early-top: top-synth
+	$(SIGNOFF) run signoff/vrs_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(THREADS) --out $(CI_OUT)/early_top
+
+model:
+	$(MAKE) -C model/murphi
+
+# The test command of the README. Every step runs and the summary counts them.
+ci:
+	passed=0
+	failed=0
+	for step in lint docs function-top function-slice slice-global-place slice-check early-slice early-top; do
+	  echo "=== $$step"
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi
+	done
+	echo "ci: $$passed passed, $$failed failed"
+	test $$failed -eq 0
+
+.PHONY: docs
+docs:
+	mkdir -p $(BUILD)/docs
+	for page in doc/*.rst model/murphi/README.rst runs/*.rst; do
+	  test -f $$page || continue
+	  python3 -m docutils --strict $$page $(BUILD)/docs/$$(basename $$page .rst).html || exit 1
+	done

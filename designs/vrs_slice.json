@@ -40,8 +40,8 @@
       "rtl/vrs_cdc.sv",
       "rtl/vrs_event_counters.sv",
       "rtl/vrs_top.sv",
-      "tb/vrs_tb_pkg.sv",
       "model/vrs_ref_model.sv",
+      "tb/vrs_tb_pkg.sv",
       "tb/vrs_tb_fetch.sv",
       "tb/vrs_tb_cluster.sv",
       "tb/vrs_tb_setup.sv",
@@ -52,9 +52,21 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=draws",
+      "+test=sparse",
+      "+test=culled",
+      "+test=instanced",
+      "+test=blocks",
+      "+test=generation",
+      "+test=resets",
+      "+test=ahb"
     ],
-    "instance": "dut.u_slice0"
+    "instance": "dut.u_slice0",
+    "timescale": "1ns/1ps"
   },
   "flow": {
     "config": "flow/vrs_slice/config.mk",

@@ -52,8 +52,8 @@
   "bench": {
     "top": "vrs_tb",
     "files": [
-      "tb/vrs_tb_pkg.sv",
       "model/vrs_ref_model.sv",
+      "tb/vrs_tb_pkg.sv",
       "tb/vrs_tb_fetch.sv",
       "tb/vrs_tb_cluster.sv",
       "tb/vrs_tb_setup.sv",
@@ -64,8 +64,20 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=draws",
+      "+test=sparse",
+      "+test=culled",
+      "+test=instanced",
+      "+test=blocks",
+      "+test=generation",
+      "+test=resets",
+      "+test=ahb"
+    ],
+    "timescale": "1ns/1ps"
   },
   "flow": {
     "config": "flow/vrs_top/config.mk",

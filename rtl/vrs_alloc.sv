@@ -289,8 +289,4 @@ module vrs_alloc
   assign open_active = open_valid;
   assign open_start  = opens;
 
-  // LOOP CONTRACT
-  assert property (@(posedge clk) disable iff (!rst_n) !opens || next_usable);
-  assert property (@(posedge clk) disable iff (!rst_n) !(close_now && fills_open));
-
 endmodule

@@ -12,7 +12,7 @@ module vrs_event_counters
   input  logic [NUM_SLICES-1:0]                  evt_wave,
   input  logic [NUM_SLICES-1:0]                  evt_triangle,
   input  logic [NUM_SLICES-1:0]                  evt_null,
-  input  logic [NUM_SLICES-1:0]                  evt_error,
+  input  logic [NUM_SLICES-1:0][BLOCK_W:0]        evt_error,
 
   // SNAPSHOT
   input  logic                                   snapshot_load,
@@ -26,7 +26,7 @@ module vrs_event_counters
 
   localparam int NUM_COUNTERS = 6;
   localparam int COUNTER_W = 32;
-  localparam int SUM_W = 7;                   // up to eight slices of eight lookups
+  localparam int SUM_W = 8;                   // up to eight slices of seventeen errors
 
   localparam int COUNT_LOOKUPS = 0;
   localparam int COUNT_MISSES = 1;
@@ -41,7 +41,7 @@ module vrs_event_counters
   logic [NUM_SLICES-1:0]      wave_q;
   logic [NUM_SLICES-1:0]      triangle_q;
   logic [NUM_SLICES-1:0]      null_q;
-  logic [NUM_SLICES-1:0]      error_q;
+  logic [NUM_SLICES-1:0][BLOCK_W:0] error_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

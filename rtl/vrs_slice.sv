@@ -39,7 +39,7 @@ module vrs_slice
   output logic                                evt_wave,
   output logic                                evt_triangle,
   output logic                                evt_null,
-  output logic                                evt_error
+  output logic [BLOCK_W:0]                    evt_error    // stray completions and discarded partials
 );
 
   // SLICE RESET AND INPUT REGISTERS
@@ -338,13 +338,6 @@ module vrs_slice
   );
 
   // S6 EVENT REGISTERS
-  // Errors from S4 and from completions can meet in one cycle while the pin
-  // carries one a cycle, so the surplus waits in a small saturating count.
-  logic [5:0] error_backlog;
-  logic [6:0] errors_due;
-
-  assign errors_due = 7'(error_backlog) + 7'(stray_count) + 7'(discard);
-
   always_ff @(posedge clk) begin
     if (!slice_rst_n) begin
       evt_lookups   <= '0;
@@ -352,16 +345,14 @@ module vrs_slice
       evt_wave      <= 1'b0;
       evt_triangle  <= 1'b0;
       evt_null      <= 1'b0;
-      evt_error     <= 1'b0;
-      error_backlog <= '0;
+      evt_error     <= '0;
     end else begin
       evt_lookups   <= lookups_pushed;
       evt_misses    <= allocated;
       evt_wave      <= close_valid;
       evt_triangle  <= prim_valid && !prim_null;
       evt_null      <= prim_valid && prim_null;
-      evt_error     <= errors_due != '0;
-      error_backlog <= errors_due > 7'd64 ? 6'd63 : (errors_due != '0 ? 6'(errors_due - 7'd1) : 6'd0);
+      evt_error     <= 5'(stray_count) + 5'(discard);
     end
   end
 

@@ -55,8 +55,8 @@ module vrs_top
   // TEST
   input  logic          scan_en,
   input  logic          test_mode,
-  input  logic [35:0]   scan_in,
-  output logic [35:0]   scan_out
+  input  logic [SCAN_CHAINS_TOP-1:0] scan_in,
+  output logic [SCAN_CHAINS_TOP-1:0] scan_out
 );
 
   // RESETS AND CROSSINGS
@@ -197,7 +197,7 @@ module vrs_top
   logic [NUM_SLICES-1:0]      evt_wave;
   logic [NUM_SLICES-1:0]      evt_triangle;
   logic [NUM_SLICES-1:0]      evt_null;
-  logic [NUM_SLICES-1:0]      evt_error;
+  logic [NUM_SLICES-1:0][BLOCK_W:0] evt_error;
   logic [31:0]                snapshot_lookups;
   logic [31:0]                snapshot_misses;
   logic [31:0]                snapshot_waves;
