@@ -1,5 +1,6 @@
 SHELL := /bin/bash
 .ONESHELL:
+.SHELLFLAGS := -ec
 .DELETE_ON_ERROR:
 
 REV ?= base

@@ -6,9 +6,29 @@ design = "designs/vrs_slice.json"
 rev = "base"
 
 [files]
-synth = "build/vrs_slice/$rev/results/1_synth.v"
+synth = "build/vrs_slice/$rev/results/1_2_yosys.v"
 odb = "build/vrs_slice/$rev/results/6_final.odb"
 gds = "build/vrs_slice/$rev/results/6_final.gds"
+
+# PORT BUDGETS
+# Inputs start at a top register and cross up to 480 um of spine (about 420 ps
+# with clock-to-output and skew); outputs end at a top register as far away.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.5]
 
 [[macro]]
 name = "fakeregfile_128x64"

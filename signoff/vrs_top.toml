@@ -6,9 +6,27 @@ design = "designs/vrs_top.json"
 rev = "base"
 
 [files]
-synth = "build/vrs_top/$rev/results/1_synth.v"
+synth = "build/vrs_top/$rev/results/1_2_yosys.v"
 odb = "build/vrs_top/$rev/results/6_final.odb"
 gds = "build/vrs_top/$rev/results/6_final.gds"
+
+# PORT BUDGETS
+# Scan ports take the tightest functional budget of the top's interfaces in
+# func, and every port keeps it in shift besides the scan data.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[macro]]
+name = "vrs_slice"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -1,0 +1,130 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD ?= $(PROJECT_DIR)/build
+
+# ORFS SESSION
+# Eight threads always, so that a run repeats exactly. DONT_USE_CELLS goes on
+# the command line because the platform overwrites it: DFFHQx4 has no scan twin.
+# Every recipe is one shell command, since a recipe may run as one shell.
+# Each level and revision builds in build/LEVEL/REV, with the ORFS results,
+# logs, reports and objects folders directly below.
+FLOW_CORES := 8
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+FLOW_REV := $(if $(REV),$(REV),base)
+level_dir = $(FLOW_BUILD)/$(1)/$(FLOW_REV)
+orfs = mkdir -p $(level_dir) && cd $(level_dir) && TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk WORK_HOME=$(level_dir) FLOW_VARIANT=$(FLOW_REV) \
+  RESULTS_DIR=$(level_dir)/results LOG_DIR=$(level_dir)/logs REPORTS_DIR=$(level_dir)/reports \
+  OBJECTS_DIR=$(level_dir)/objects NUM_CORES=$(FLOW_CORES) 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
+orfs_run = $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(2)))_$(basename $(3)) \
+  STAGE_ODB=$(3)
+
+# CONTENT STAMPS
+# A stage runs again when the content of its inputs changes, never for a date
+# alone. Its hash covers its files, the sections of the level's config.mk that
+# it reads and the session settings. The hash file is replaced only when the
+# hash differs, so make sees a change of content as a change of date. The
+# parasitics setting serves every stage.
+FLOW_COMMON := $(FLOW_DIR)/scripts/wire_rc.tcl
+config_sections = awk '/^\# [A-Z]/ { section = $$0 } section == "" || section ~ /^\# ($(2))$$/' $(1)
+stamp = set -o pipefail && mkdir -p $(dir $@) && \
+  { echo '$(FLOW_CORES) $(FLOW_DONT_USE)' && $(call config_sections,$(1),$(2)) && \
+    for file in $(FLOW_COMMON) $(3); do echo "$${file\#\#*/}" && cat "$$file" || exit 1; done; } | sha256sum > $@.new && \
+  { cmp -s $@.new $@ && rm $@.new || { mv $@.new $@ && echo "$(notdir $(basename $@)): inputs changed"; }; }
+
+.PHONY: flow-always
+flow-always:
+
+# SLICE
+SLICE_BUILD := $(call level_dir,vrs_slice)
+SLICE_RESULTS := $(SLICE_BUILD)/results
+SLICE_CONFIG := $(FLOW_DIR)/vrs_slice/config.mk
+SLICE_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(PROJECT_DIR)/designs/vrs_slice.json)
+
+.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-check slice-image slice-ci
+
+slice-synth: $(SLICE_RESULTS)/1_synth.odb
+slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
+slice-global-place: $(SLICE_BUILD)/checks/global_place.ok
+slice-place: $(SLICE_BUILD)/reports/placed.txt
+slice-check: $(SLICE_BUILD)/checks/floorplan.ok
+slice-image: $(FLOW_BUILD)/flow/vrs_slice_placed.png
+slice-ci: slice-global-place
+
+$(SLICE_BUILD)/stamps/synth.hash: flow-always
+	@$(call stamp,$(SLICE_CONFIG),LIBRARIES|SYNTHESIS,$(addprefix $(PROJECT_DIR)/,$(SLICE_RTL)) \
+	  $(PROJECT_DIR)/designs/vrs_slice.json $(PROJECT_DIR)/constraints/vrs_slice.sdc \
+	  $(FLOW_DIR)/scripts/synth.tcl $(FLOW_DIR)/scripts/sync_reset_enable_map.v \
+	  $(FLOW_DIR)/scripts/clock_gate_scan_enable.tcl)
+
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_BUILD)/stamps/synth.hash
+	$(call orfs,vrs_slice) do-yosys-canonicalize do-yosys do-1_synth && \
+	$(call orfs_run,vrs_slice,flow/scripts/report_cells.tcl,1_synth.odb)
+
+$(SLICE_BUILD)/stamps/floorplan.hash: $(SLICE_RESULTS)/1_synth.odb flow-always
+	@$(call stamp,$(SLICE_CONFIG),LIBRARIES|FLOORPLAN,$(SLICE_RESULTS)/1_synth.odb $(SLICE_RESULTS)/1_synth.sdc \
+	  $(FLOW_DIR)/scripts/scan_swap.tcl $(sort $(wildcard $(FLOW_DIR)/vrs_slice/*.tcl)))
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_BUILD)/stamps/floorplan.hash
+	$(call orfs,vrs_slice) do-floorplan
+
+$(SLICE_BUILD)/stamps/global_place.hash: $(SLICE_RESULTS)/2_floorplan.odb flow-always
+	@$(call stamp,$(SLICE_CONFIG),LIBRARIES|PLACEMENT,$(SLICE_RESULTS)/2_floorplan.odb \
+	  $(SLICE_RESULTS)/2_floorplan.sdc $(FLOW_DIR)/scripts/after_global_place.tcl \
+	  $(FLOW_DIR)/scripts/scan_stitch.tcl)
+
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_BUILD)/stamps/global_place.hash
+	$(call orfs,vrs_slice) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(SLICE_BUILD)/stamps/global_place_check.hash: $(SLICE_RESULTS)/3_3_place_gp.odb flow-always
+	@$(call stamp,$(SLICE_CONFIG),LIBRARIES,$(SLICE_RESULTS)/3_3_place_gp.odb $(PROJECT_DIR)/constraints/vrs_slice.sdc \
+	  $(FLOW_DIR)/scripts/check_stage.tcl)
+
+$(SLICE_BUILD)/checks/global_place.ok: $(SLICE_BUILD)/stamps/global_place_check.hash
+	mkdir -p $(dir $@) && $(call orfs_run,vrs_slice,flow/scripts/check_stage.tcl,3_3_place_gp.odb) && touch $@
+
+$(SLICE_BUILD)/stamps/detail_place.hash: $(SLICE_BUILD)/checks/global_place.ok flow-always
+	@$(call stamp,$(SLICE_CONFIG),LIBRARIES|PLACEMENT,$(SLICE_RESULTS)/3_3_place_gp.odb \
+	  $(FLOW_DIR)/scripts/supply_connect.tcl)
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_BUILD)/stamps/detail_place.hash
+	$(call orfs,vrs_slice) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(SLICE_BUILD)/stamps/placed_report.hash: $(SLICE_RESULTS)/3_place.odb flow-always
+	@$(call stamp,$(SLICE_CONFIG),LIBRARIES,$(SLICE_RESULTS)/3_place.odb $(FLOW_DIR)/scripts/report_placed.tcl \
+	  $(FLOW_DIR)/scripts/cell_table.tcl $(FLOW_DIR)/scripts/layout_image.tcl)
+
+$(SLICE_BUILD)/reports/placed.txt: $(SLICE_BUILD)/stamps/placed_report.hash
+	mkdir -p $(dir $@) && $(call orfs_run,vrs_slice,flow/scripts/report_placed.tcl,3_place.odb) REPORT_FILE=$@
+
+$(FLOW_BUILD)/flow/vrs_slice_placed.png: $(SLICE_BUILD)/stamps/placed_report.hash
+	mkdir -p $(dir $@) && $(call orfs_run,vrs_slice,flow/scripts/layout_image.tcl,3_place.odb) IMAGE_FILE=$@
+
+$(SLICE_BUILD)/stamps/floorplan_check.hash: $(SLICE_RESULTS)/3_place.odb flow-always
+	@$(call stamp,$(SLICE_CONFIG),LIBRARIES|PLACEMENT,$(SLICE_RESULTS)/3_place.odb \
+	  $(PROJECT_DIR)/scripts/check_floorplan.tcl $(PROJECT_DIR)/signoff/vrs_slice.limits.toml)
+
+$(SLICE_BUILD)/checks/floorplan.ok: $(SLICE_BUILD)/stamps/floorplan_check.hash
+	mkdir -p $(dir $@) && $(call orfs_run,vrs_slice,scripts/check_floorplan.tcl,3_place.odb) && touch $@
+
+# TOP
+# Synthesis only, with the slices as black boxes. The database step waits for
+# the slice abstract.
+TOP_BUILD := $(call level_dir,vrs_top)
+TOP_RESULTS := $(TOP_BUILD)/results
+TOP_CONFIG := $(FLOW_DIR)/vrs_top/config.mk
+TOP_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(PROJECT_DIR)/designs/vrs_top.json)
+
+.PHONY: top-synth
+
+top-synth: $(TOP_RESULTS)/1_2_yosys.v
+
+$(TOP_BUILD)/stamps/synth.hash: flow-always
+	@$(call stamp,$(TOP_CONFIG),LIBRARIES|SYNTHESIS,$(addprefix $(PROJECT_DIR)/,$(TOP_RTL)) \
+	  $(PROJECT_DIR)/designs/vrs_top.json $(PROJECT_DIR)/constraints/vrs_top.sdc \
+	  $(FLOW_DIR)/scripts/synth.tcl $(FLOW_DIR)/scripts/sync_reset_enable_map.v $(FLOW_DIR)/vrs_top/canonicalize.tcl)
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/stamps/synth.hash
+	$(call orfs,vrs_top) do-yosys-canonicalize do-yosys

@@ -1,0 +1,44 @@
+export VRS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export VRS_FLOW := $(VRS_ROOT)/flow
+
+export PLATFORM = asap7
+export DESIGN_NAME = vrs_slice
+export DESIGN_NICKNAME = vrs_slice
+
+# LIBRARIES
+export ASAP7_USE_VT = LVT RVT SLVT
+REGISTER_FILES = fakeregfile_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(REGISTER_FILES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(REGISTER_FILES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+export LAYER_PARASITICS_FILE = $(VRS_FLOW)/scripts/wire_rc.tcl
+
+# SYNTHESIS
+export CORNER = WC
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(addprefix $(VRS_ROOT)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(VRS_ROOT)/designs/vrs_slice.json))
+export SDC_FILE = $(VRS_ROOT)/constraints/vrs_slice.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+export SYNTH_SCRIPT = $(VRS_FLOW)/scripts/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export POST_SYNTH_TCL = $(VRS_FLOW)/scripts/clock_gate_scan_enable.tcl
+
+# FLOORPLAN
+export VRS_ROUTED_GROWTH = 1.10
+export PRE_FLOORPLAN_TCL = $(VRS_FLOW)/vrs_slice/outline.tcl
+export POST_FLOORPLAN_TCL = $(VRS_FLOW)/vrs_slice/reservation.tcl
+export MACRO_PLACEMENT_TCL = $(VRS_FLOW)/vrs_slice/macros.tcl
+export PDN_TCL = $(VRS_FLOW)/vrs_slice/pdn.tcl
+export POST_PDN_TCL = $(VRS_FLOW)/vrs_slice/pins.tcl
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export VRS_SCAN_CHAINS = 0:clk 1:clk 2:clk 3:clk
+export POST_GLOBAL_PLACE_TCL = $(VRS_FLOW)/scripts/after_global_place.tcl
+export POST_RESIZE_TCL = $(VRS_FLOW)/scripts/supply_connect.tcl
