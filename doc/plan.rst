@@ -821,8 +821,10 @@ Sizes at the first synthesis
 ============================
 
 The figures in this document rest on the estimates below. The measured values
-are entered here after the first synthesis, and the tag bank count is fixed
-then (four planned, two to four accepted).
+come from the first synthesis of each level at full size (Yosys through the
+flow, slow corner, LVT, RVT and SLVT libraries, before scan), and the slice
+outline from the placed slice of the run recorded as "Slice placement, base
+revision" in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -833,19 +835,34 @@ then (four planned, two to four accepted).
      - First synthesis
    * - Tag banks per slice
      - 4
-     - not yet synthesized
+     - 4 (chosen)
    * - Slice cells
      - 25,000
-     - not yet synthesized
+     - 29,542
+   * - Slice flip-flops
+     - not estimated
+     - 4,713
    * - Slice standard-cell area
      - 3,700 um2
-     - not yet synthesized
+     - 3,875 um2, 4,219 um2 with scan flops
    * - Top cells, own logic
      - 14,000
-     - not yet synthesized
-   * - Slice outline at 50%
+     - 17,666
+   * - Slice core at 50% on the routed database
      - 120 x 75 um
-     - not yet synthesized
+     - 132.19 x 82.62 um
+
+We keep four tag banks. Two or three banks would shrink the pick multiplexers
+of S2, but a beat could then ask one bank four times, which costs the second
+triangle its latency (finding R7 of the design review), and the slice could
+no longer absorb a beat every two cycles. The slice is 18% over its cell
+estimate. Most of the excess is storage that the estimate left out: the input
+buffer holds four 283-bit beats (1,137 flip-flops) and the window holds twelve
+entries with their index, instance, slot and state (about 9,000 cells with
+its push and pick multiplexers). The top is 26% over, mostly in the eight
+dispatch FIFOs of eight 58-bit lanes each. Neither was cut to meet the
+estimate. The slice core allows 10% growth from the scan netlist to the routed
+database, which the first routed run will measure.
 
 Verification plan
 =================
