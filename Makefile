@@ -52,7 +52,7 @@ model:
 ci:
 	passed=0
 	failed=0
-	for step in lint docs function-top function-slice slice-global-place slice-check early-slice early-top; do
+	for step in lint docs xcheck function-top function-slice slice-global-place slice-check early-slice early-top; do
 	  echo "=== $$step"
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi
 	done
@@ -66,3 +66,17 @@ docs:
 	  test -f $$page || continue
 	  python3 -m docutils --strict $$page $(BUILD)/docs/$$(basename $$page .rst).html || exit 1
 	done
+
+# FOUR-STATE RESET CHECK
+# Icarus keeps X where Verilator cannot, so no control output may be unknown
+# once both resets have run at their minimum length.
+TOP_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/vrs_top.json"))["files"]))')
+
+.PHONY: xcheck
+xcheck:
+	mkdir -p $(BUILD)/xcheck
+	iverilog -g2012 -gno-assertions -o $(BUILD)/xcheck/sim -s vrs_reset_xcheck $(TOP_RTL_FILES) $(RTL_MODELS) \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/xcheck/vrs_reset_xcheck.sv \
+	  > $(BUILD)/xcheck/build.log 2>&1 || { cat $(BUILD)/xcheck/build.log; exit 1; }
+	vvp -n $(BUILD)/xcheck/sim | tee $(BUILD)/xcheck/run.log
+	grep -qx 'XCHECK PASS' $(BUILD)/xcheck/run.log
