@@ -90,6 +90,7 @@
   "model": "model/vrs_ref_model.sv",
   "platform": "asap7",
   "macros": [
+    "vrs_slice",
     "fakeregfile_128x64",
     "fakeregfile_64x64"
   ],
