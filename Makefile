@@ -42,7 +42,7 @@ function-slice:
 early-slice: slice-global-place
 	$(SIGNOFF) run signoff/vrs_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb -j $(THREADS) --out $(CI_OUT)/early_slice
 
-early-top: top-synth
+early-top: top-synth slice-views
 	$(SIGNOFF) run signoff/vrs_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(THREADS) --out $(CI_OUT)/early_top
 
 model:
@@ -52,7 +52,7 @@ model:
 ci:
 	passed=0
 	failed=0
-	for step in lint docs xcheck function-top function-slice slice-global-place slice-check early-slice early-top; do
+	for step in lint docs xcheck slice-global-place slice-check early-slice early-top function-top function-slice; do
 	  echo "=== $$step"
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi
 	done

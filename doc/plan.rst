@@ -658,6 +658,12 @@ macro or partition edge get no taps. The die estimate is:
 - width 4 + 4 x 120 + 3 x 6 + 4 = 506 um,
 - height 4 + 75 + 24 + 75 + 4 = 182 um, with a spine of 24 um.
 
+The first synthesis and placement replaced these estimates (run record "Top
+placement, base revision"). The slice abstract is 134.352 x 84.780 um. Edge
+channels of 4.05 um put the core on the site and row grid, and ``place_macro``
+adds one M5 pitch for the track snap, so the die is 563.598 um wide. The spine
+that routes is 28.08 um (below), which makes the die 205.7 um high.
+
 Spine
 -----
 
@@ -706,7 +712,13 @@ per um) and M6 at 0.064 um (15.6 tracks per um), 36.5 tracks per um together.
   17% of the 24 x 498 um spine.
 
 The global route of the top and its congestion map check this before detailed
-routing.
+routing. The first global route showed that two thirds of the tracks is too
+much to count on. With the spine sized that way (15.12 um, the outline script
+rounds to whole rows) global routing overflowed by 41,231, mostly on M6 east
+of the die centre and over the backs of the slices, where the abstract leaves
+no capacity. Counting half of the tracks for through wires gives 28.08 um and
+an overflow of 77, all inside the spine, which the detailed router is expected
+to absorb. We use 28.08 um.
 
 Fetch bus
 ---------
@@ -714,7 +726,9 @@ Fetch bus
 The fetch bus runs one way. The beat is registered at the west end and one
 bus runs east past all eight slices, which tap it. Nothing of the bus returns
 west. It covers 480 um in about 330 ps with repeaters (estimate, about
-0.69 ps per um), well inside a cycle.
+0.69 ps per um), well inside a cycle. The placed top measured about 540 ps to
+the far slices 3 and 7, with a slew of 411 ps at their pins and 460 ps of
+slack left, before timing repair.
 
 Pins
 ----

@@ -24,9 +24,10 @@ orfs_run = $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/$(2) RUN_LOG_NAME_STE
 # alone. Its hash covers its files, the sections of the level's config.mk that
 # it reads and the session settings. The hash file is replaced only when the
 # hash differs, so make sees a change of content as a change of date. The
-# parasitics setting serves every stage.
+# parasitics setting serves every stage. A section of config.mk starts at a
+# comment line in capitals alone, so that ordinary comments stay inside it.
 FLOW_COMMON := $(FLOW_DIR)/scripts/wire_rc.tcl
-config_sections = awk '/^\# [A-Z]/ { section = $$0 } section == "" || section ~ /^\# ($(2))$$/' $(1)
+config_sections = awk '/^\# [A-Z][A-Z ]*$$/ { section = $$0 } section == "" || section ~ /^\# ($(2))$$/' $(1)
 stamp = set -o pipefail && mkdir -p $(dir $@) && \
   { echo '$(FLOW_CORES) $(FLOW_DONT_USE)' && $(call config_sections,$(1),$(2)) && \
     for file in $(FLOW_COMMON) $(3); do echo "$${file\#\#*/}" && cat "$$file" || exit 1; done; } | sha256sum > $@.new && \
@@ -108,23 +109,104 @@ $(SLICE_BUILD)/stamps/floorplan_check.hash: $(SLICE_RESULTS)/3_place.odb flow-al
 $(SLICE_BUILD)/checks/floorplan.ok: $(SLICE_BUILD)/stamps/floorplan_check.hash
 	mkdir -p $(dir $@) && $(call orfs_run,vrs_slice,scripts/check_floorplan.tcl,3_place.odb) && touch $@
 
+# SLICE VIEWS
+# The top reads the slice as a LEF abstract and a timing model a corner, each
+# model from a session of its own. They come from the placed slice with ideal
+# clocks until the slice has a clock tree, and move to the routed database
+# then.
+SLICE_VIEW_SOURCE := 3_place.odb
+SLICE_VIEWS := $(SLICE_BUILD)/abstract
+SLICE_VIEW_FILES := $(SLICE_VIEWS)/vrs_slice.lef $(SLICE_VIEWS)/vrs_slice_slow.lib $(SLICE_VIEWS)/vrs_slice_fast.lib \
+  $(SLICE_VIEWS)/vrs_slice_typical.lib
+
+.PHONY: slice-views
+
+slice-views: $(SLICE_VIEW_FILES)
+
+$(SLICE_BUILD)/stamps/views.hash: $(SLICE_RESULTS)/$(SLICE_VIEW_SOURCE) flow-always
+	@$(call stamp,$(SLICE_CONFIG),LIBRARIES|VIEWS,$(SLICE_RESULTS)/$(SLICE_VIEW_SOURCE) \
+	  $(PROJECT_DIR)/constraints/vrs_slice_model.sdc $(FLOW_DIR)/scripts/timing_model.tcl \
+	  $(FLOW_DIR)/vrs_slice/abstract.tcl)
+
+$(SLICE_VIEWS)/vrs_slice.lef: $(SLICE_BUILD)/stamps/views.hash
+	mkdir -p $(dir $@) && $(call orfs_run,vrs_slice,flow/vrs_slice/abstract.tcl,$(SLICE_VIEW_SOURCE)) VIEW_FILE=$@
+
+$(SLICE_VIEWS)/vrs_slice_%.lib: $(SLICE_BUILD)/stamps/views.hash
+	mkdir -p $(dir $@) && $(call orfs_run,vrs_slice,flow/scripts/timing_model.tcl,$(SLICE_VIEW_SOURCE)) \
+	  RUN_LOG_NAME_STEM=timing_model_$* VIEW_CORNER=$* VIEW_FILE=$@ \
+	  MODEL_SDC=$(PROJECT_DIR)/constraints/vrs_slice_model.sdc
+
 # TOP
-# Synthesis only, with the slices as black boxes. The database step waits for
-# the slice abstract.
+# The slices are hardened blocks, linked from their abstract and timing
+# models. The top's own cells are placed in the spine between the two rows.
 TOP_BUILD := $(call level_dir,vrs_top)
 TOP_RESULTS := $(TOP_BUILD)/results
 TOP_CONFIG := $(FLOW_DIR)/vrs_top/config.mk
 TOP_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
   $(PROJECT_DIR)/designs/vrs_top.json)
 
-.PHONY: top-synth
+.PHONY: top-synth top-floorplan top-global-place top-place top-image top-global-route top-ci
 
-top-synth: $(TOP_RESULTS)/1_2_yosys.v
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-global-place: $(TOP_BUILD)/checks/global_place.ok
+top-place: $(TOP_BUILD)/reports/placed.txt
+top-image: $(FLOW_BUILD)/flow/vrs_top_placed.png
+top-global-route: $(TOP_BUILD)/reports/congestion.txt
+top-ci: top-global-place
 
-$(TOP_BUILD)/stamps/synth.hash: flow-always
+$(TOP_BUILD)/stamps/synth.hash: $(SLICE_VIEW_FILES) flow-always
 	@$(call stamp,$(TOP_CONFIG),LIBRARIES|SYNTHESIS,$(addprefix $(PROJECT_DIR)/,$(TOP_RTL)) \
-	  $(PROJECT_DIR)/designs/vrs_top.json $(PROJECT_DIR)/constraints/vrs_top.sdc \
-	  $(FLOW_DIR)/scripts/synth.tcl $(FLOW_DIR)/scripts/sync_reset_enable_map.v $(FLOW_DIR)/vrs_top/canonicalize.tcl)
+	  $(PROJECT_DIR)/designs/vrs_top.json $(PROJECT_DIR)/constraints/vrs_top.sdc $(SLICE_VIEW_FILES) \
+	  $(FLOW_DIR)/scripts/synth.tcl $(FLOW_DIR)/scripts/sync_reset_enable_map.v $(FLOW_DIR)/vrs_top/canonicalize.tcl \
+	  $(FLOW_DIR)/scripts/clock_gate_scan_enable.tcl)
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/stamps/synth.hash
-	$(call orfs,vrs_top) do-yosys-canonicalize do-yosys
+$(TOP_RESULTS)/1_synth.odb: $(TOP_BUILD)/stamps/synth.hash
+	$(call orfs,vrs_top) do-yosys-canonicalize do-yosys do-1_synth && \
+	$(call orfs_run,vrs_top,flow/scripts/report_cells.tcl,1_synth.odb)
+
+$(TOP_BUILD)/stamps/floorplan.hash: $(TOP_RESULTS)/1_synth.odb flow-always
+	@$(call stamp,$(TOP_CONFIG),LIBRARIES|FLOORPLAN,$(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc \
+	  $(FLOW_DIR)/scripts/scan_swap.tcl $(sort $(wildcard $(FLOW_DIR)/vrs_top/*.tcl)))
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan.hash
+	$(call orfs,vrs_top) do-floorplan
+
+$(TOP_BUILD)/stamps/global_place.hash: $(TOP_RESULTS)/2_floorplan.odb flow-always
+	@$(call stamp,$(TOP_CONFIG),LIBRARIES|PLACEMENT,$(TOP_RESULTS)/2_floorplan.odb \
+	  $(TOP_RESULTS)/2_floorplan.sdc $(FLOW_DIR)/scripts/after_global_place.tcl \
+	  $(FLOW_DIR)/scripts/scan_stitch.tcl)
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_BUILD)/stamps/global_place.hash
+	$(call orfs,vrs_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TOP_BUILD)/stamps/global_place_check.hash: $(TOP_RESULTS)/3_3_place_gp.odb flow-always
+	@$(call stamp,$(TOP_CONFIG),LIBRARIES|FLOORPLAN,$(TOP_RESULTS)/3_3_place_gp.odb $(PROJECT_DIR)/constraints/vrs_top.sdc \
+	  $(FLOW_DIR)/scripts/check_stage.tcl)
+
+$(TOP_BUILD)/checks/global_place.ok: $(TOP_BUILD)/stamps/global_place_check.hash
+	mkdir -p $(dir $@) && $(call orfs_run,vrs_top,flow/scripts/check_stage.tcl,3_3_place_gp.odb) && touch $@
+
+$(TOP_BUILD)/stamps/detail_place.hash: $(TOP_BUILD)/checks/global_place.ok flow-always
+	@$(call stamp,$(TOP_CONFIG),LIBRARIES|PLACEMENT,$(TOP_RESULTS)/3_3_place_gp.odb \
+	  $(FLOW_DIR)/scripts/supply_connect.tcl)
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_BUILD)/stamps/detail_place.hash
+	$(call orfs,vrs_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(TOP_BUILD)/stamps/placed_report.hash: $(TOP_RESULTS)/3_place.odb flow-always
+	@$(call stamp,$(TOP_CONFIG),LIBRARIES,$(TOP_RESULTS)/3_place.odb $(FLOW_DIR)/scripts/report_placed.tcl \
+	  $(FLOW_DIR)/scripts/cell_table.tcl $(FLOW_DIR)/scripts/layout_image.tcl)
+
+$(TOP_BUILD)/reports/placed.txt: $(TOP_BUILD)/stamps/placed_report.hash
+	mkdir -p $(dir $@) && $(call orfs_run,vrs_top,flow/scripts/report_placed.tcl,3_place.odb) REPORT_FILE=$@
+
+$(FLOW_BUILD)/flow/vrs_top_placed.png: $(TOP_BUILD)/stamps/placed_report.hash
+	mkdir -p $(dir $@) && $(call orfs_run,vrs_top,flow/scripts/layout_image.tcl,3_place.odb) IMAGE_FILE=$@
+
+$(TOP_BUILD)/stamps/congestion.hash: $(TOP_RESULTS)/3_place.odb flow-always
+	@$(call stamp,$(TOP_CONFIG),LIBRARIES,$(TOP_RESULTS)/3_place.odb $(FLOW_DIR)/scripts/congestion.tcl)
+
+$(TOP_BUILD)/reports/congestion.txt: $(TOP_BUILD)/stamps/congestion.hash
+	mkdir -p $(dir $@) && $(call orfs_run,vrs_top,flow/scripts/congestion.tcl,3_place.odb) REPORT_FILE=$@ \
+	  IMAGE_FILE=$(FLOW_BUILD)/flow/vrs_top_congestion.png

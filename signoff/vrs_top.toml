@@ -27,6 +27,8 @@ output_ns = [0.0, 0.625]
 
 [[macro]]
 name = "vrs_slice"
+lef = "build/vrs_slice/$rev/abstract/vrs_slice.lef"
+lib = { slow = "build/vrs_slice/$rev/abstract/vrs_slice_slow.lib", typical = "build/vrs_slice/$rev/abstract/vrs_slice_typical.lib", fast = "build/vrs_slice/$rev/abstract/vrs_slice_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"

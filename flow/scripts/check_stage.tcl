@@ -66,6 +66,12 @@ foreach inst [$block getInsts] {
   }
 }
 set grid [[ord::get_db_tech] getManufacturingGrid]
+
+# A level names the macro orientations of its floorplan, upright by default.
+set orientations {R0 MY}
+if { [info exists ::env(VRS_MACRO_ORIENTATIONS)] } {
+  set orientations $::env(VRS_MACRO_ORIENTATIONS)
+}
 foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]
@@ -80,8 +86,8 @@ foreach inst $macros {
   if { $grid > 0 && ($x % $grid || $y % $grid) } {
     lappend faults "macro $name is off the manufacturing grid"
   }
-  if { [$inst getOrient] ni {R0 MY} } {
-    lappend faults "macro $name is [$inst getOrient], not upright"
+  if { [$inst getOrient] ni $orientations } {
+    lappend faults "macro $name is [$inst getOrient], not one of $orientations"
   }
   foreach other $macros {
     set other_box [$other getBBox]

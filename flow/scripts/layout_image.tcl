@@ -15,6 +15,6 @@ proc save_placement_image { } {
   gui::set_heatmap Placement ShowLegend 0
   gui::set_display_controls "Heat Maps/Placement Density" visible true
   set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-  save_image -resolution [expr { $width / 640.0 }] $::env(IMAGE_FILE)
+  save_image -resolution [expr { $width / 480.0 }] $::env(IMAGE_FILE)
 }
 gui::show save_placement_image false

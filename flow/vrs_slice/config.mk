@@ -42,3 +42,8 @@ export PLACE_DENSITY = 0.62
 export VRS_SCAN_CHAINS = 0:clk 1:clk 2:clk 3:clk
 export POST_GLOBAL_PLACE_TCL = $(VRS_FLOW)/scripts/after_global_place.tcl
 export POST_RESIZE_TCL = $(VRS_FLOW)/scripts/supply_connect.tcl
+
+# VIEWS
+# Sign-off wants a typical model of a hardened block beside the slow and fast
+# ones, so the top's power and IR runs have a view at the typical corner.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

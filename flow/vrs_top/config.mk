@@ -6,19 +6,26 @@ export DESIGN_NAME = vrs_top
 export DESIGN_NICKNAME = vrs_top
 
 # LIBRARIES
+# The slices are hardened blocks, read as the abstract and the timing models
+# that the slice flow writes. Synthesis keeps them as black boxes from their
+# RTL, because the front end gives each instance a parameter that the Liberty
+# cell lacks, so only the corner lists carry the models. The register files
+# sit inside the slices, and the slice RTL and the constraints name them.
 export ASAP7_USE_VT = LVT RVT SLVT
-# The register files sit inside the slices, and the slice RTL names them.
 REGISTER_FILES = fakeregfile_128x64 fakeregfile_64x64
-export ADDITIONAL_LEFS = $(foreach macro,$(REGISTER_FILES),$(PLATFORM_DIR)/lef/$(macro).lef)
-export ADDITIONAL_LIBS = $(foreach macro,$(REGISTER_FILES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+REGISTER_FILE_LIBS = $(foreach macro,$(REGISTER_FILES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+SLICE_VIEWS = $(VRS_ROOT)/build/vrs_slice/$(FLOW_VARIANT)/abstract
+export ADDITIONAL_LEFS = $(foreach macro,$(REGISTER_FILES),$(PLATFORM_DIR)/lef/$(macro).lef) $(SLICE_VIEWS)/vrs_slice.lef
+export ADDITIONAL_LIBS = $(REGISTER_FILE_LIBS)
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(REGISTER_FILE_LIBS) $(SLICE_VIEWS)/vrs_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(REGISTER_FILE_LIBS) $(SLICE_VIEWS)/vrs_slice_fast.lib
 export GDS_ALLOW_EMPTY = fake.*
 export LAYER_PARASITICS_FILE = $(VRS_FLOW)/scripts/wire_rc.tcl
 
 # SYNTHESIS
-# The slices stay black boxes until the slice flow writes their abstract.
+# The slices stay black boxes, and linking with their abstract makes them
+# macros in the database.
 export CORNER = WC
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(addprefix $(VRS_ROOT)/,$(shell python3 -c \
@@ -31,3 +38,28 @@ export SYNTH_SCRIPT = $(VRS_FLOW)/scripts/synth.tcl
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export POST_SYNTH_TCL = $(VRS_FLOW)/scripts/clock_gate_scan_enable.tcl
+
+# FLOORPLAN
+export VRS_ROUTED_GROWTH = 1.10
+export VRS_MACRO_ORIENTATIONS = R0 MX
+export PRE_FLOORPLAN_TCL = $(VRS_FLOW)/vrs_top/outline.tcl
+export MACRO_PLACEMENT_TCL = $(VRS_FLOW)/vrs_top/macros.tcl
+export PRE_TAPCELL_TCL = $(VRS_FLOW)/vrs_top/spine.tcl
+export PDN_TCL = $(VRS_FLOW)/vrs_top/pdn.tcl
+export POST_PDN_TCL = $(VRS_FLOW)/vrs_top/pins.tcl
+export MAX_ROUTING_LAYER = M7
+
+# The spine rows run along the slices' pin edges. The platform's row halo of
+# 2 um would cut seven rows on each side of the spine down to the channel
+# mouths, a quarter of the rows that the spine was sized for. One row is cut
+# on each side instead: with none, the detailed placer's padding check reads
+# the origin of an MX slice, on its north edge, as a cell in the first spine
+# row and fails (DPL-0033).
+export MACRO_ROWS_HALO_X = 0
+export MACRO_ROWS_HALO_Y = 0.27
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export VRS_SCAN_CHAINS = 32:clk 33:clk 34:clk 35:hclk
+export POST_GLOBAL_PLACE_TCL = $(VRS_FLOW)/scripts/after_global_place.tcl
+export POST_RESIZE_TCL = $(VRS_FLOW)/scripts/supply_connect.tcl
