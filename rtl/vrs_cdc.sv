@@ -70,8 +70,8 @@ module vrs_cdc
   );
 
   // CONFIGURATION REQUEST, FABRIC SIDE
-  // Either reset returns its side of the toggle pair to zero, and the register stays pending until the core is out of reset.
-  // The core may take the held copy once more on the way, which is harmless, so the fabric reset needs no status crossing.
+  // A fabric reset returns the request toggle to zero, and the register stays pending until the core is out of reset.
+  // The core acknowledges whatever it sees while in reset, so it never takes the copy held from before its reset.
   logic                 cfg_request_q;
   logic                 cfg_pending_q;
   logic                 cfg_ack_q;
@@ -121,7 +121,7 @@ module vrs_cdc
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      cfg_ack_q     <= 1'b0;
+      cfg_ack_q     <= cfg_request_seen;
       cfg_timeout_q <= TIMEOUT_W'(TIMEOUT_DEFAULT);
     end else if (cfg_request_seen != cfg_ack_q) begin
       cfg_ack_q     <= cfg_request_seen;

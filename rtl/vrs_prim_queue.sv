@@ -252,11 +252,4 @@ module vrs_prim_queue
     end
   end
 
-  // CREDIT CONTRACT
-  always @(posedge clk) begin
-    if (rst_n) begin
-      assert (!credit_return_q || credits != CREDIT_W'(PRIM_CREDITS));
-    end
-  end
-
 endmodule

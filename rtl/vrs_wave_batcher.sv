@@ -262,14 +262,18 @@ module vrs_wave_batcher
   // WAVE TIMEOUT
   // A timeout of 0 wraps the count and closes the wave after 256 cycles. The
   // count stops in the cycle the open block closes, so that a request never
-  // reaches the block opened behind it.
+  // reaches the block opened behind it. The limit is a bound rather than a
+  // match, so that lowering the timeout under the age of the open wave closes
+  // it at once instead of after the count wraps.
   logic [TIMEOUT_W-1:0] elapsed;
   logic [TIMEOUT_W-1:0] elapsed_next;
   logic                 armed;
   logic                 counting;
+  logic                 expired;
 
   assign counting     = open_start || (armed && open_active && !close_valid);
   assign elapsed_next = open_start ? TIMEOUT_W'(1) : elapsed + 1'b1;
+  assign expired      = (cfg_timeout == '0) ? (elapsed_next == '0) : (elapsed_next >= cfg_timeout);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -277,8 +281,8 @@ module vrs_wave_batcher
       armed         <= 1'b0;
       close_request <= 1'b0;
     end else begin
-      armed         <= counting && elapsed_next != cfg_timeout;
-      close_request <= counting && elapsed_next == cfg_timeout;
+      armed         <= counting && !expired;
+      close_request <= counting && expired;
 
       if (counting) begin
         elapsed <= elapsed_next;
