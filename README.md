@@ -11,33 +11,60 @@ hooks.
 
 ![Placed slice, density map](runs/vrs_slice_placed.png)
 
-The placed slice above (run "Slice placement, base revision"): six register
-files along the back edge, the M6 reservation band over the south third, all
-pins on the south edge.
+The placed slice above (run "Slice placement, base revision") has six
+register files along its back edge, the M6 reservation band over the south
+third and all pins on the south edge. Below it in Status is the placed top
+with its eight slices around the spine.
 
 ## Status
 
-The base revision is at the trial netlist: full RTL of both levels, the
-testbench, constraints, and the slice flow through detailed placement. Nothing
-is signed off. Routing, clock trees, hand-off views and the final revision are
-open.
+The base revision is at the trial netlist. The RTL of both levels is whole
+and at full size, the testbench passes all twelve runs, and both levels are
+placed with the constraints of the sign-off. Nothing is signed off: clock
+trees, hold repair, routing, power and IR, DRC and LVS, the hand-off views
+and the final revision are open, and `make signoff` does not exist yet.
+
+![Placed top, density map](runs/vrs_top_placed.png)
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1,250 ps | slice placed WNS +59.6 ps, ideal clocks | slice placement run |
-| Hold at FF | 10 ps uncertainty | not repaired yet (placed, ideal clocks: -14.3 ps) | slice placement run |
-| Fabric clock | 2,500 ps | not timed yet | |
+| Core clock, setup at SS 0.63 V 100 C | 1,250 ps | slice +59.6 ps, top +36.4 ps, placed, ideal clocks | placement runs |
+| Hold at FF | 10 ps uncertainty | not repaired yet (placed, ideal clocks: slice -14.3 ps, top -3.1 ps) | placement runs |
+| Fabric clock | 2,500 ps | +663 ps on the hclk group, placed, ideal clocks | top placement run |
 | Lookups per 1,000 cycles | at least 8,000 | 8,000 | bench run `test=workload` |
 | Hit latency | at most 14 cycles | 14 | bench run `test=latency` |
 | Slice utilization | 50% routed | 44.7% placed | slice placement run |
-| SLVT share | at most 25% of cells | 16.8% placed slice | slice placement run |
+| Top channels | at most 10 um | 6 um between slices, 4.05 um to the die edge | top placement run |
+| Die | none given | 563.6 x 205.7 um (plan 506 x 182) | top placement run |
+| SLVT share | at most 25% of cells | slice 16.8%, top 6.7%, placed | placement runs |
 | Slice cells | 25,000 planned | 29,542 synthesized | slice placement run |
 | Top cells, own logic | 14,000 planned | 17,666 synthesized | top synthesis |
 | Static IR drop | 0.8% slice, 1.2% top | not run | |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | `signoff --only mutants`, top |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `signoff --only mutants`, top |
 
-Figures come from commit 1823c38 (RTL, bench) and b8c0bd5 (flow); see
-`runs/` for each run's record.
+Bench and mutant figures come from commit e4126c5; placement figures from the
+runs recorded in `runs/` on the RTL of commit 1823c38, which differs from the
+current RTL only in the wave-timeout and configuration-crossing fixes of
+e4126c5. The spine had to grow from the planned 15 um to 28.08 um to route
+globally (77 overflow left), which is why the die is taller than planned.
+
+Open items:
+
+- Clock trees, hold repair, routing, extraction, timing at both corners with
+  parasitics, power, IR drop, DRC and LVS at both levels.
+- The fetch bus reaches the far slices with a 411 ps slew at the placed top,
+  over the 320 ps limit of one port buffer; repair after placement must fix it.
+- With the flow's constraints, which leave `scan_en` free, the top's worst
+  placed path is the `scan_en` fanout at -373 ps; placement repairs no timing,
+  so this waits for repair after the clock tree. Functional mode holds it at 0.
+- Hit latency sits exactly at the limit of 14 cycles; an added register stage
+  on the slice's fast path would break it.
+- Two control mutants survive (the cluster pointer of the crossbar and the
+  acknowledge toggle's reset); both change only timing that the interface
+  specification leaves free.
+- Coverage has not joined CI yet (it reaches 100% of lines and 97% of
+  branches on an earlier bench).
+- Hand-off views, `make signoff`, the final revision.
 
 ## Layout of the repository
 
