@@ -46,7 +46,8 @@ early-top: top-synth slice-views
 	$(SIGNOFF) run signoff/vrs_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(THREADS) --out $(CI_OUT)/early_top
 
 model:
-	$(MAKE) -C model/murphi
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	$(MAKE) -C model/murphi model
 
 # The test command of the README. Every step runs and the summary counts them.
 ci:

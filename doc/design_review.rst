@@ -32,7 +32,7 @@ commit that first landed the testbench and at every commit since.
        window entries, fills and bypass registers. S2 picks and merges only
        within the head entry's epoch. Valid bits and bypass registers clear as
        the first lookup of a new epoch enters S3.
-     - draws run (passes), S3 pipeline model with two epochs
+     - draws run (passes), S3 pipeline model with two epochs (passes)
    * - R2
      - Four beats to slice 0, spaced apart, each bypass its empty input
        buffer and return no credit. The fifth finds no credit, and
@@ -82,6 +82,7 @@ commit that first landed the testbench and at every commit since.
        reserved while the open block has fewer than four free lanes, so a hit
        on it is a miss. The window holds fewer than 16 results.
      - directed case in the blocks run (passes), slot-block protocol model
+       (passes)
    * - R7
      - With two tag banks the all-hit beat (0,1,2),(4,5,6) puts four lookups
        in bank 0, and the second triangle takes 15 cycles.
@@ -116,8 +117,9 @@ commit that first landed the testbench and at every commit since.
      - high
      - The next block and its reservation come from registered state, as in
        R6.
-     - S3 pipeline model, equivalence and structure checks for loops (not
-       yet run)
+     - S3 pipeline model, which computes each cycle from registered state
+       only (passes); equivalence and structure checks for loops (not yet
+       run)
    * - R11
      - 8% more logic takes utilization from 50% to 54% only if the macros are
        left out of the ratio. With them in, the outline would be about 18%
@@ -135,7 +137,8 @@ commit that first landed the testbench and at every commit since.
      - The next block is opened only if it is still free in the registered
        state of that cycle. Otherwise S3 stalls and a next block is chosen
        again.
-     - blocks run (passes), S3 pipeline model
+     - blocks run (passes), S3 pipeline model (passes; without the fix it
+       finds the fault)
    * - S2
      - The timeout closes a wave while misses of its block are still in the
        funnel. The wave is dispatched with lanes whose index queue words are
@@ -143,8 +146,8 @@ commit that first landed the testbench and at every commit since.
      - high
      - The close record, with the block's lane count, enters the close FIFO
        after the block's last miss.
-     - blocks run with a very small ``WAVE_TIMEOUT`` (passes), slot-block
-       protocol model
+     - blocks run with a very small ``WAVE_TIMEOUT`` (passes), S3 pipeline
+       model (passes; without the fix it finds the fault)
    * - S3
      - A block's 8-bit generation wraps after 256 openings, and an old tag of
        that block matches the current generation. It hits a reused slot that
@@ -152,7 +155,8 @@ commit that first landed the testbench and at every commit since.
      - high
      - An allocation that wraps a generation flushes every tag and the
        bypass registers, keeping only that cycle's fills.
-     - generation run (passes), S3 pipeline model
+     - generation run (passes), S3 pipeline model with 1-bit generations
+       (passes; without the flush it finds the fault)
    * - S4
      - The top's IR analysis has no load for the eight slices, so it measures
        the top's drop without most of the die current.
@@ -166,7 +170,8 @@ commit that first landed the testbench and at every commit since.
      - high
      - The next block is also reserved while no block is open and while a
        close is pending.
-     - S3 pipeline model
+     - S3 pipeline model with two banks (passes; without the rule it finds
+       the fault)
    * - S6
      - Draws with no survivor pass as markers and advance a 2-bit epoch number
        without a lookup reaching S3. After three of them a fourth draw carries
@@ -175,7 +180,8 @@ commit that first landed the testbench and at every commit since.
      - high
      - The epoch number advances only past an epoch that held a lookup, and a
        push that would put a fifth live epoch into the window waits.
-     - draws and culled runs (pass), S3 pipeline model
+     - draws and culled runs (pass), S3 pipeline model (passes; with the
+       epoch advanced at every group it finds the fault)
    * - S7
      - Four clusters send stray completions to one slice in every cycle. The
        slice carried one error event a cycle, so ERRORS lost counts.
