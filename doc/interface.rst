@@ -539,8 +539,10 @@ The registers are on ``hclk`` and 32 bits wide, at word offsets given by
   WAVE_TIMEOUT while the core is out of reset and STATUS bit 1 is 1 is held
   with ``ahb_hreadyout`` at 0 until the crossing completes, and is then taken.
   While the core is in reset the write is taken without wait states, and the
-  value reaches the core when the registers are sent again. Values 0 to 255
-  are allowed. A small value only closes waves sooner.
+  value reaches the core when the registers are sent again. If a send of the
+  old value is already under way as the core leaves reset, the core uses the
+  old value until the next send brings the new one. Values 1 to 255 count
+  cycles, and 0 is taken as 256. A smaller value only closes waves sooner.
 - A read of LOOKUPS holds ``ahb_hreadyout`` at 0 until the core has copied
   all six counters (a request toggle and an acknowledge toggle), then returns
   LOOKUPS. The other five counters then read the same snapshot without wait
