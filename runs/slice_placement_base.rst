@@ -106,3 +106,29 @@ What was not checked
   endpoints untimed in shift. Sign-off times them.
 - The utilization of 50% is a target on the routed database. The 10% growth
   from the scan netlist is an allowance until the first routed run measures it.
+
+Second run on the current RTL
+-----------------------------
+
+``make slice-place`` ran again on the RTL of commit cee37a8, which adds the
+wave-timeout bound, the configuration-crossing fix and the wider error event
+to the RTL of the first run. Synthesis gave 29,691 cells (3,865 um2). The
+worst path is still the S3 loop from a tag register-file read, now ending in
+the block generations of the allocator::
+
+  u_alloc.block_gen[12]$_DFFE_PP_/D  required 1186.9  arrival 1147.8  slack 39.0
+
+===============================  ===============  ===============
+Figure                           First run        Second run
+===============================  ===============  ===============
+Setup, slow corner               +59.6 ps         +39.0 ps
+Setup, fast corner               +414.1 ps        +342.0 ps
+Hold, fast corner, ideal clocks  -14.3 ps         -13.7 ps
+Cells after placement            28,688           29,021
+Utilization                      44.7%            45.0%
+SLVT                             16.8%            12.1%
+===============================  ===============  ===============
+
+The loop lost 20 ps between the runs without a change to its own logic, so we
+read it as placement variation. The margin before the final revision's wider
+compare and the clock tree is smaller than the plan's estimate.

@@ -28,25 +28,27 @@ and the final revision are open, and `make signoff` does not exist yet.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1,250 ps | slice +59.6 ps, top +36.4 ps, placed, ideal clocks | placement runs |
-| Hold at FF | 10 ps uncertainty | not repaired yet (placed, ideal clocks: slice -14.3 ps, top -3.1 ps) | placement runs |
+| Core clock, setup at SS 0.63 V 100 C | 1,250 ps | slice +39.0 ps, top +36.4 ps, placed, ideal clocks | placement runs |
+| Hold at FF | 10 ps uncertainty | not repaired yet (placed, ideal clocks: slice -13.7 ps, top -3.1 ps) | placement runs |
 | Fabric clock | 2,500 ps | +663 ps on the hclk group, placed, ideal clocks | top placement run |
 | Lookups per 1,000 cycles | at least 8,000 | 8,000 | bench run `test=workload` |
 | Hit latency | at most 14 cycles | 14 | bench run `test=latency` |
-| Slice utilization | 50% routed | 44.7% placed | slice placement run |
+| Slice utilization | 50% routed | 45.0% placed | slice placement run |
 | Top channels | at most 10 um | 6 um between slices, 4.05 um to the die edge | top placement run |
 | Die | none given | 563.6 x 205.7 um (plan 506 x 182) | top placement run |
-| SLVT share | at most 25% of cells | slice 16.8%, top 6.7%, placed | placement runs |
-| Slice cells | 25,000 planned | 29,542 synthesized | slice placement run |
+| SLVT share | at most 25% of cells | slice 12.1%, top 6.7%, placed | placement runs |
+| Slice cells | 25,000 planned | 29,691 synthesized | slice placement run |
 | Top cells, own logic | 14,000 planned | 17,666 synthesized | top synthesis |
 | Static IR drop | 0.8% slice, 1.2% top | not run | |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `signoff --only mutants`, top |
 
-Bench and mutant figures come from commit e4126c5; placement figures from the
-runs recorded in `runs/` on the RTL of commit 1823c38, which differs from the
-current RTL only in the wave-timeout and configuration-crossing fixes of
-e4126c5. The spine had to grow from the planned 15 um to 28.08 um to route
-globally (77 overflow left), which is why the die is taller than planned.
+Bench and mutant figures come from commit e4126c5 and were repeated by the
+CI steps on commit c379b25 (9 steps passed, 27 minutes). The slice figures come
+from the second slice placement run, on commit cee37a8; the top figures from
+the top placement run on the RTL of commit 1823c38, before the wave-timeout
+and configuration-crossing fixes. The spine had to grow from the planned
+15 um to 28.08 um to route globally (77 overflow left), which is why the die
+is taller than planned.
 
 Open items:
 
