@@ -570,10 +570,8 @@ The registers are on ``hclk`` and 32 bits wide, at word offsets given by
    * - NULLS
      - Null transfers
    * - ERRORS
-     - Discarded partial triangles and ignored completions. A slice counts
-       one error a cycle, and errors that meet in one cycle wait and are
-       counted in the following cycles. Up to 64 errors of one slice can
-       wait, and any beyond that are lost
+     - Discarded partial triangles and ignored completions. Every error is
+       counted, and errors that meet in one cycle are counted together
 
 Resets
 ======
@@ -661,7 +659,7 @@ resource, or says that the order is free.
    * - A completion for a block that is not closed and waiting
      - Ignored. ERRORS counts one.
    * - Partial triangles and ignored completions of one slice in one cycle
-     - Each counts one in ERRORS, over the following cycles.
+     - Each counts one in ERRORS, all in the same cycle.
    * - A new epoch against fills still in flight
      - When the first lookups of the new epoch reach the tags, all valid bits
        and fill-bypass registers of the old epoch are discarded, and the fills
@@ -879,10 +877,9 @@ to each.
      - A null transfer left
    * - ``evt_error``
      - out
-     - 1
+     - 5
      - ``clk``
-     - One error counted this cycle. Errors that meet in one cycle are sent
-       in the following cycles
+     - Number of errors counted this cycle
 
 The slice keeps these rules at its own ports:
 
