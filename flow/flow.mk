@@ -109,12 +109,69 @@ $(SLICE_BUILD)/stamps/floorplan_check.hash: $(SLICE_RESULTS)/3_place.odb flow-al
 $(SLICE_BUILD)/checks/floorplan.ok: $(SLICE_BUILD)/stamps/floorplan_check.hash
 	mkdir -p $(dir $@) && $(call orfs_run,vrs_slice,scripts/check_floorplan.tcl,3_place.odb) && touch $@
 
+# CLOCK TREE, ROUTING AND FINISH
+# The same stages serve both levels, with the level's target prefix, its
+# design name and the prefix of its variables as arguments.
+define backend_stages
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-final
+
+$(1)-cts: $$($(3)_RESULTS)/4_cts.odb
+$(1)-global-route: $$($(3)_RESULTS)/5_1_grt.odb
+$(1)-route: $$($(3)_RESULTS)/5_2_route.odb
+$(1)-eco: $$($(3)_RESULTS)/5_route.odb
+$(1)-final: $$($(3)_RESULTS)/6_final.gds
+
+$$($(3)_BUILD)/stamps/cts.hash: $$($(3)_RESULTS)/3_place.odb flow-always
+	@$$(call stamp,$$($(3)_CONFIG),LIBRARIES|CLOCK TREE,$$($(3)_RESULTS)/3_place.odb $$($(3)_RESULTS)/3_place.sdc \
+	  $$(PROJECT_DIR)/constraints/$(2).sdc $$(FLOW_DIR)/scripts/after_clock_tree.tcl)
+
+$$($(3)_RESULTS)/4_cts.odb: $$($(3)_BUILD)/stamps/cts.hash
+	$$(call orfs,$(2)) do-cts
+
+$$($(3)_BUILD)/stamps/global_route.hash: $$($(3)_RESULTS)/4_cts.odb flow-always
+	@$$(call stamp,$$($(3)_CONFIG),LIBRARIES|ROUTING,$$($(3)_RESULTS)/4_cts.odb $$($(3)_RESULTS)/4_cts.sdc)
+
+$$($(3)_RESULTS)/5_1_grt.odb: $$($(3)_BUILD)/stamps/global_route.hash
+	$$(call orfs,$(2)) do-5_1_grt
+
+$$($(3)_BUILD)/stamps/route.hash: $$($(3)_RESULTS)/5_1_grt.odb flow-always
+	@$$(call stamp,$$($(3)_CONFIG),LIBRARIES|ROUTING,$$($(3)_RESULTS)/5_1_grt.odb $$($(3)_RESULTS)/5_1_grt.sdc)
+
+$$($(3)_RESULTS)/5_2_route.odb: $$($(3)_BUILD)/stamps/route.hash
+	$$(call orfs,$(2)) do-5_2_route
+
+# The ECO runs on the routed database ahead of the fill, as its first step.
+$$($(3)_BUILD)/stamps/eco.hash: $$($(3)_RESULTS)/5_2_route.odb flow-always
+	@$$(call stamp,$$($(3)_CONFIG),LIBRARIES|ECO,$$($(3)_RESULTS)/5_2_route.odb $$(FLOW_DIR)/scripts/routed_eco.tcl)
+
+$$($(3)_RESULTS)/5_route.odb: $$($(3)_BUILD)/stamps/eco.hash
+	$$(call orfs,$(2)) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$$($(3)_BUILD)/stamps/final.hash: $$($(3)_RESULTS)/5_route.odb flow-always
+	@$$(call stamp,$$($(3)_CONFIG),LIBRARIES|FINISH,$$($(3)_RESULTS)/5_route.odb $$($(3)_RESULTS)/5_route.sdc \
+	  $$(wildcard $$(FLOW_DIR)/$(2)/mesh_resistance.tcl))
+
+$$($(3)_RESULTS)/6_final.gds: $$($(3)_BUILD)/stamps/final.hash
+	$$(call orfs,$(2)) do-finish do-gds
+
+$$($(3)_RESULTS)/6_final.odb $$($(3)_RESULTS)/6_final.spef $$($(3)_RESULTS)/6_final.v: $$($(3)_RESULTS)/6_final.gds
+
+.PHONY: $(1)-routed-image
+$(1)-routed-image: $$(FLOW_BUILD)/flow/$(2)_routed.png
+
+$$(FLOW_BUILD)/flow/$(2)_routed.png: $$($(3)_BUILD)/stamps/final.hash $$(FLOW_DIR)/scripts/layout_image.tcl
+	mkdir -p $$(dir $$@) && $$(call orfs_run,$(2),flow/scripts/layout_image.tcl,6_final.odb) IMAGE_FILE=$$@
+endef
+
+$(eval $(call backend_stages,slice,vrs_slice,SLICE))
+
 # SLICE VIEWS
 # The top reads the slice as a LEF abstract and a timing model a corner, each
-# model from a session of its own. They come from the placed slice with ideal
-# clocks until the slice has a clock tree, and move to the routed database
-# then.
-SLICE_VIEW_SOURCE := 3_place.odb
+# model from a session of its own. They come from the routed slice with its
+# extracted parasitics. CI, which stops at placement, takes them from the
+# placed slice with an ideal clock instead (SLICE_VIEW_SOURCE=3_place.odb).
+SLICE_VIEW_SOURCE ?= 6_final.odb
+SLICE_VIEW_SPEF := $(if $(filter 6_final.odb,$(SLICE_VIEW_SOURCE)),$(SLICE_RESULTS)/6_final.spef)
 SLICE_VIEWS := $(SLICE_BUILD)/abstract
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/vrs_slice.lef $(SLICE_VIEWS)/vrs_slice_slow.lib $(SLICE_VIEWS)/vrs_slice_fast.lib \
   $(SLICE_VIEWS)/vrs_slice_typical.lib
@@ -123,8 +180,12 @@ SLICE_VIEW_FILES := $(SLICE_VIEWS)/vrs_slice.lef $(SLICE_VIEWS)/vrs_slice_slow.l
 
 slice-views: $(SLICE_VIEW_FILES)
 
+# SLICE_VIEWS_AS_BUILT=1 builds the top from the slice views as they stand,
+# as an integration team would from delivered views, without remaking the
+# slice.
+ifneq ($(SLICE_VIEWS_AS_BUILT),1)
 $(SLICE_BUILD)/stamps/views.hash: $(SLICE_RESULTS)/$(SLICE_VIEW_SOURCE) flow-always
-	@$(call stamp,$(SLICE_CONFIG),LIBRARIES|VIEWS,$(SLICE_RESULTS)/$(SLICE_VIEW_SOURCE) \
+	@$(call stamp,$(SLICE_CONFIG),LIBRARIES|VIEWS,$(SLICE_RESULTS)/$(SLICE_VIEW_SOURCE) $(SLICE_VIEW_SPEF) \
 	  $(PROJECT_DIR)/constraints/vrs_slice_model.sdc $(FLOW_DIR)/scripts/timing_model.tcl \
 	  $(FLOW_DIR)/vrs_slice/abstract.tcl)
 
@@ -133,8 +194,9 @@ $(SLICE_VIEWS)/vrs_slice.lef: $(SLICE_BUILD)/stamps/views.hash
 
 $(SLICE_VIEWS)/vrs_slice_%.lib: $(SLICE_BUILD)/stamps/views.hash
 	mkdir -p $(dir $@) && $(call orfs_run,vrs_slice,flow/scripts/timing_model.tcl,$(SLICE_VIEW_SOURCE)) \
-	  RUN_LOG_NAME_STEM=timing_model_$* VIEW_CORNER=$* VIEW_FILE=$@ \
+	  RUN_LOG_NAME_STEM=timing_model_$* VIEW_CORNER=$* VIEW_FILE=$@ VIEW_SPEF=$(SLICE_VIEW_SPEF) \
 	  MODEL_SDC=$(PROJECT_DIR)/constraints/vrs_slice_model.sdc
+endif
 
 # TOP
 # The slices are hardened blocks, linked from their abstract and timing
@@ -145,14 +207,14 @@ TOP_CONFIG := $(FLOW_DIR)/vrs_top/config.mk
 TOP_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
   $(PROJECT_DIR)/designs/vrs_top.json)
 
-.PHONY: top-synth top-floorplan top-global-place top-place top-image top-global-route top-ci
+.PHONY: top-synth top-floorplan top-global-place top-place top-image top-congestion top-ci
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-global-place: $(TOP_BUILD)/checks/global_place.ok
 top-place: $(TOP_BUILD)/reports/placed.txt
 top-image: $(FLOW_BUILD)/flow/vrs_top_placed.png
-top-global-route: $(TOP_BUILD)/reports/congestion.txt
+top-congestion: $(TOP_BUILD)/reports/congestion.txt
 top-ci: top-global-place
 
 $(TOP_BUILD)/stamps/synth.hash: $(SLICE_VIEW_FILES) flow-always
@@ -167,7 +229,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_BUILD)/stamps/synth.hash
 
 $(TOP_BUILD)/stamps/floorplan.hash: $(TOP_RESULTS)/1_synth.odb flow-always
 	@$(call stamp,$(TOP_CONFIG),LIBRARIES|FLOORPLAN,$(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc \
-	  $(FLOW_DIR)/scripts/scan_swap.tcl $(sort $(wildcard $(FLOW_DIR)/vrs_top/*.tcl)))
+	  $(FLOW_DIR)/scripts/scan_swap.tcl $(filter-out %/mesh_resistance.tcl,$(sort $(wildcard $(FLOW_DIR)/vrs_top/*.tcl))))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan.hash
 	$(call orfs,vrs_top) do-floorplan
@@ -210,3 +272,5 @@ $(TOP_BUILD)/stamps/congestion.hash: $(TOP_RESULTS)/3_place.odb flow-always
 $(TOP_BUILD)/reports/congestion.txt: $(TOP_BUILD)/stamps/congestion.hash
 	mkdir -p $(dir $@) && $(call orfs_run,vrs_top,flow/scripts/congestion.tcl,3_place.odb) REPORT_FILE=$@ \
 	  IMAGE_FILE=$(FLOW_BUILD)/flow/vrs_top_congestion.png
+
+$(eval $(call backend_stages,top,vrs_top,TOP))

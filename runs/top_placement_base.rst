@@ -13,7 +13,7 @@ What was run
 models from the placed slice (``3_place.odb``). Each model comes from an
 OpenROAD session with one corner loaded and from a constraint file with the
 clock alone (``constraints/vrs_slice_model.sdc``). Then ``make
-top-global-place top-place top-image top-global-route`` ran the top from
+top-global-place top-place top-image top-congestion`` ran the top from
 synthesis to a global route, eight threads, on the RTL of the testbench
 landing. The global route is a look only, with ten rounds of rip-up, and is
 not written back.

@@ -17,4 +17,25 @@ proc save_placement_image { } {
   set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
   save_image -resolution [expr { $width / 480.0 }] $::env(IMAGE_FILE)
 }
-gui::show save_placement_image false
+
+# ROUTED VIEW
+# Signal and clock wiring on every layer over the macros, without the power
+# grid and fill, which would hide it.
+proc save_routed_image { } {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/Macro" visible true
+  gui::set_display_controls "Instances/StdCells" visible true
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
+  save_image -resolution [expr { $width / 480.0 }] $::env(IMAGE_FILE)
+}
+
+if { [string match 6_* $::env(STAGE_ODB)] } {
+  gui::show save_routed_image false
+} else {
+  gui::show save_placement_image false
+}

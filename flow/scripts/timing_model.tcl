@@ -10,10 +10,17 @@ read_db $::env(RESULTS_DIR)/$::env(STAGE_ODB)
 
 # CONSTRAINTS AND PARASITICS
 # The model constraint has no set_driving_cell, since write_timing_model would
-# count the clock driver into every arc.
+# count the clock driver into every arc. A routed slice is read with its
+# extracted parasitics and its built tree, a placed one with estimates and an
+# ideal clock.
 read_sdc $::env(MODEL_SDC)
-source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+if { [info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) != "" } {
+  read_spef $::env(VIEW_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+}
 
 # TIMING MODEL
 set design [[ord::get_db_block] getName]

@@ -47,3 +47,26 @@ export POST_RESIZE_TCL = $(VRS_FLOW)/scripts/supply_connect.tcl
 # Sign-off wants a typical model of a hardened block beside the slow and fast
 # ones, so the top's power and IR runs have a view at the typical corner.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# CLOCK TREE
+# The tree is built with LVT buffers on M5 estimates. Timing repair waits for
+# the SDC to be read again with the tree in place, since the port budgets count
+# from the registers' mean clock arrival.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export VRS_SDC = $(VRS_ROOT)/constraints/vrs_slice.sdc
+export POST_CTS_TCL = $(VRS_FLOW)/scripts/after_clock_tree.tcl
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 15
+
+# ROUTING
+# Signals route on M2 to M6, with M6 kept off the reserved band by its
+# blockage.
+export MIN_ROUTING_LAYER = M2
+
+# ECO
+# The last repairs run on the routed database, with extracted parasitics at
+# both corners, before the fill.
+export PRE_FILLCELL_TCL = $(VRS_FLOW)/scripts/routed_eco.tcl

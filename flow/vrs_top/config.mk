@@ -51,15 +51,42 @@ export MAX_ROUTING_LAYER = M7
 
 # The spine rows run along the slices' pin edges. The platform's row halo of
 # 2 um would cut seven rows on each side of the spine down to the channel
-# mouths, a quarter of the rows that the spine was sized for. One row is cut
-# on each side instead: with none, the detailed placer's padding check reads
-# the origin of an MX slice, on its north edge, as a cell in the first spine
-# row and fails (DPL-0033).
+# mouths, a quarter of the rows that the spine was sized for. Two rows are cut
+# on each side instead. With one, the final placement check of the detailed
+# placer flagged the MX slice u_slice6 as a padding failure (DPL-0011) with no
+# cell beside it, and with none it reads the origin of an MX slice, on its
+# north edge, as a cell in the first spine row (DPL-0033).
 export MACRO_ROWS_HALO_X = 0
-export MACRO_ROWS_HALO_Y = 0.27
+export MACRO_ROWS_HALO_Y = 0.54
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export VRS_SCAN_CHAINS = 32:clk 33:clk 34:clk 35:hclk
 export POST_GLOBAL_PLACE_TCL = $(VRS_FLOW)/scripts/after_global_place.tcl
 export POST_RESIZE_TCL = $(VRS_FLOW)/scripts/supply_connect.tcl
+
+# CLOCK TREE
+# The slices are macro sinks. Their timing models carry the insertion delay
+# inside each slice, which the tree builder adds when it balances the top's
+# own registers against the slices' registers. Timing repair waits for the SDC
+# to be read again with the tree in place.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export VRS_SDC = $(VRS_ROOT)/constraints/vrs_top.sdc
+export POST_CTS_TCL = $(VRS_FLOW)/scripts/after_clock_tree.tcl
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 15
+
+# ROUTING
+# Signals route on M2 to M7. M8 and M9 carry the power mesh alone.
+export MIN_ROUTING_LAYER = M2
+
+# ECO
+# The last repairs run on the routed database, with extracted parasitics at
+# both corners, before the fill.
+export PRE_FILLCELL_TCL = $(VRS_FLOW)/scripts/routed_eco.tcl
+
+# FINISH
+# The platform gives M8 and M9 no resistance, which stops the final report's
+# drop analysis.
+export PRE_FINAL_REPORT_TCL = $(VRS_FLOW)/vrs_top/mesh_resistance.tcl

@@ -1,0 +1,120 @@
+# ROUTED PARASITICS
+# The routed wires are extracted once and each corner reads the result, so that
+# both corners are timed as sign-off times them.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/routed_eco.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+global_route -start_incremental
+
+# MACRO CLOCK GATES
+# A register file clock pin loads its gate with 25 fF, more than an ICGx1 can
+# drive within the slew limit. Each gate that clocks a register file takes the
+# strongest ICG of its threshold flavour. The sharper edge would clock the
+# register file earlier and take time from its address paths, so clock
+# buffers ahead of the gate bring the macro's clock arrival back to where the
+# tree had put it.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^ICGx1_ASAP7_75t_(.+)$} $master -> flavour] } {
+    continue
+  }
+  set macro_pin ""
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      set macro_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if { $macro_pin == "" } {
+    continue
+  }
+  set gate [$inst getName]
+  set arrival [get_property [get_pins $macro_pin] arrival_max_rise]
+  replace_cell $gate ICGx8DC_ASAP7_75t_$flavour
+  set delays 0
+  while { [get_property [get_pins $macro_pin] arrival_max_rise] < $arrival - 3.0 && $delays < 8 } {
+    incr delays
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $gate/CLK] \
+      -buffer_name ${gate}_delay_$delays -net_name ${gate}_clock_$delays
+  }
+  utl::info FLW 1042 [format "%s: ICGx8DC and %d delay buffers, macro clock at %.1f ps for %.1f ps." $gate $delays \
+    [get_property [get_pins $macro_pin] arrival_max_rise] $arrival]
+}
+
+# SCAN OUTPUT BUFFERS
+# The chains are stitched after the port buffers are placed, so each scan
+# output port meets the last register of its chain directly.
+foreach port [$block getBTerms] {
+  if { ![string match "scan_out*" [$port getName]] } {
+    continue
+  }
+  set net [$port getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if { [string match BUF* [[[$iterm getInst] getMaster] getName]] && [$iterm isOutputSignal] } {
+      set buffered 1
+    }
+  }
+  if { !$buffered } {
+    regexp {\[([0-9]+)\]} [$port getName] -> chain
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name scan_out_buffer_$chain \
+      -net_name scan_out_driver_$chain
+  }
+}
+
+# REPAIR
+# Every signal net is routed again below, so slew and hold keep a margin for
+# the change of wiring. A margin of 5 ps left eight register file inputs up
+# to 1.7 ps short of hold, and the scan enable tree 5% over the slew limit.
+repair_design -slew_margin 15 -cap_margin 15 -verbose
+repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 15 -verbose
+
+# LEGALIZATION
+# Only new and resized cells move. Every other cell is locked in place.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] } {
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "LOCKED" && [dict exists $before [$inst getName]] } {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# REROUTE
+# A detailed route that keeps the old wires of the untouched nets breaks them
+# on this database (checkConnectivity break, then a crash). Every signal net
+# therefore loses its wires and is routed again from the incremental global
+# route's guides.
+set rerouted 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] == "NULL" } {
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+utl::info FLW 1041 "ECO: $rerouted nets routed again."
+global_connect
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -verbose 1
