@@ -25,11 +25,13 @@ lint:
 	! grep -A3 -E '^%(Warning|Error)[^:]*: rtl/' $(BUILD)/lint/lint.log
 
 include flow/flow.mk
+include tests/scan/scan.mk
+include scripts/levels.mk
 
 # FUNCTION AND EARLY SIGN-OFF
 # Each signoff run gets its own folder, since a run empties it first.
 CI_OUT := $(BUILD)/ci
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: function-top function-slice early-slice early-top ci model
 
@@ -37,7 +39,7 @@ function-top:
 	$(SIGNOFF) run signoff/vrs_top.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(CI_OUT)/function_top
 
 function-slice:
-	$(SIGNOFF) run signoff/vrs_slice.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/function_slice
+	$(SIGNOFF) run signoff/vrs_slice.toml --only lock,design,bench,coverage -j $(THREADS) --out $(CI_OUT)/function_slice
 
 early-slice: slice-global-place
 	$(SIGNOFF) run signoff/vrs_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb -j $(THREADS) --out $(CI_OUT)/early_slice
@@ -49,13 +51,41 @@ model:
 	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C model/murphi model
 
+# SIGN-OFF
+# Both levels are built to GDS and judged by the sign-off command, the slice
+# first, since the top reads its run. The project's own checks follow. Every
+# step runs, and the summary counts those that failed.
+SIGNOFF_STEPS := signoff-slice signoff-top xcheck scan-slice scan-top flat-timing levels-check
+
+.PHONY: signoff signoff-slice signoff-top bumps
+
+signoff-slice: slice-final
+	$(SIGNOFF) run signoff/vrs_slice.toml -j $(THREADS)
+
+signoff-top: top-final
+	$(SIGNOFF) run signoff/vrs_top.toml -j $(THREADS)
+
+signoff:
+	failed=0
+	for step in $(SIGNOFF_STEPS); do
+	  echo "=== $$step"
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAILED $$step"; }
+	done
+	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed"
+	test $$failed -eq 0
+
+# The top's supply sources stand at its bumps, placed on its M9 straps.
+bumps: $(TOP_RESULTS)/2_floorplan.odb
+	BUMP_ODB=$< BUMP_FILE=signoff/vrs_top.bumps.toml openroad -no_init -exit flow/vrs_top/bumps.tcl
+
 # The test command of the README. Every step runs and the summary counts them.
+# CI stops at placement, so the top takes the placed slice's views.
 ci:
 	passed=0
 	failed=0
 	for step in lint docs xcheck slice-global-place slice-check early-slice early-top function-top function-slice; do
 	  echo "=== $$step"
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi
+	  if $(MAKE) --no-print-directory $$step SLICE_VIEW_SOURCE=3_place.odb; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi
 	done
 	echo "ci: $$passed passed, $$failed failed"
 	test $$failed -eq 0

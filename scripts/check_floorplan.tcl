@@ -20,21 +20,10 @@ proc check { condition fault } {
 # Standard-cell area over the core less the macros. Taps, fill and decap do
 # not count. The plan sizes the core for 50% on the routed database, so no
 # stage may exceed it, and a placed core below 40% is oversized.
-set cell_area 0.0
-set macro_area 0.0
-set macros {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr { [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu) }]
-  if { [$master isBlock] } {
-    set macro_area [expr { $macro_area + $area }]
-    lappend macros $inst
-  } elseif { [$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW} && ![string match DECAP* [$master getName]] } {
-    set cell_area [expr { $cell_area + $area }]
-  }
-}
+source $::env(VRS_ROOT)/scripts/standard_cells.tcl
+set cells [standard_cells $block]
 set core_area [expr { [$core dx] * double([$core dy]) / ($dbu * $dbu) }]
-set utilization [expr { 100.0 * $cell_area / ($core_area - $macro_area) }]
+set utilization [expr { 100.0 * [dict get $cells area] / ($core_area - [dict get $cells macro_area]) }]
 check { $utilization <= 50.0 && $utilization >= 40.0 } \
   {utilization [format %.1f $utilization]% lies outside 40% to 50%}
 
@@ -42,6 +31,7 @@ check { $utilization <= 50.0 && $utilization >= 40.0 } \
 # Six upright macros along the north edge, from west to east the index queue,
 # tag banks 0 to 3 and the primitive queue. Pin edges face in pairs across a
 # channel of at least 14 um, and backs meet.
+set macros [lmap inst [$block getInsts] { expr { [[$inst getMaster] isBlock] ? $inst : [continue] } }]
 set macros [lsort -command {apply {{a b} { expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] } }}} $macros]
 set roles [lmap inst $macros { [$inst getMaster] getName }]
 check { [llength $macros] == 6 } {[llength $macros] macros instead of 6}

@@ -1,4 +1,4 @@
-include = "signoff/vrs_top.limits.toml"
+include = ["signoff/vrs_top.limits.toml", "signoff/vrs_top.bumps.toml"]
 name = "vrs_top-$rev"
 design = "designs/vrs_top.json"
 
@@ -28,6 +28,7 @@ output_ns = [0.0, 0.625]
 [[macro]]
 name = "vrs_slice"
 lef = "build/vrs_slice/$rev/abstract/vrs_slice.lef"
+gds = "build/vrs_slice/$rev/results/6_final.gds"
 lib = { slow = "build/vrs_slice/$rev/abstract/vrs_slice_slow.lib", typical = "build/vrs_slice/$rev/abstract/vrs_slice_typical.lib", fast = "build/vrs_slice/$rev/abstract/vrs_slice_fast.lib" }
 
 [[macro]]

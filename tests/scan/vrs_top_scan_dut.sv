@@ -1,0 +1,56 @@
+// Top netlist in scan shift, with both clocks on the shift clock and its functional inputs held low.
+module scan_dut (
+  input  logic        shift_clock,
+  input  logic        scan_en,
+  input  logic        test_mode,
+  input  logic [35:0] scan_in,
+  output logic [35:0] scan_out
+);
+
+  vrs_top top (
+    .clk            (shift_clock),
+    .rst_n          (1'b1),
+    .hclk           (shift_clock),
+    .hresetn        (1'b1),
+    .fetch_valid    (1'b0),
+    .fetch_ready    (),
+    .fetch_index    (256'd0),
+    .fetch_survive  (8'd0),
+    .fetch_instance (16'd0),
+    .fetch_stream   (3'd0),
+    .fetch_first    (1'b0),
+    .fetch_last     (1'b0),
+    .disp_valid     (),
+    .disp_ready     (4'd0),
+    .disp_slice     (),
+    .disp_block     (),
+    .disp_lane      (),
+    .disp_instance  (),
+    .disp_index     (),
+    .disp_last      (),
+    .cmpl_valid     (4'd0),
+    .cmpl_ready     (),
+    .cmpl_slice     (12'd0),
+    .cmpl_block     (16'd0),
+    .prim_valid     (),
+    .prim_credit    (8'd0),
+    .prim_slot      (),
+    .prim_last      (),
+    .prim_null      (),
+    .ahb_hsel       (1'b0),
+    .ahb_haddr      (12'd0),
+    .ahb_htrans     (2'd0),
+    .ahb_hwrite     (1'b0),
+    .ahb_hsize      (3'd0),
+    .ahb_hwdata     (32'd0),
+    .ahb_hready     (1'b1),
+    .ahb_hrdata     (),
+    .ahb_hreadyout  (),
+    .ahb_hresp      (),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+endmodule
