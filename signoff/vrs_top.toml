@@ -31,6 +31,12 @@ lef = "build/vrs_slice/$rev/abstract/vrs_slice.lef"
 gds = "build/vrs_slice/$rev/results/6_final.gds"
 lib = { slow = "build/vrs_slice/$rev/abstract/vrs_slice_slow.lib", typical = "build/vrs_slice/$rev/abstract/vrs_slice_typical.lib", fast = "build/vrs_slice/$rev/abstract/vrs_slice_fast.lib" }
 
+[power]
+# Each slice draws its own measured power (16.8 mW in the workload, slice
+# sign-off run of the first full pass) plus 1.5 mW for each of its six
+# register files, which the top's IR analysis must carry.
+macro_mw.vrs_slice = 25.8
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]

@@ -7,8 +7,12 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 # Both corners are loaded, so setup is repaired at the slow corner and hold at
-# the fast one.
-repair_timing_helper
+# the fast one. With VRS_REPAIR_HOLD at 0 a level repairs setup alone.
+if { $::env(VRS_REPAIR_HOLD) } {
+  repair_timing_helper
+} else {
+  repair_timing_helper -setup
+}
 detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 1

@@ -60,6 +60,7 @@ export VRS_SDC = $(VRS_ROOT)/constraints/vrs_slice.sdc
 export POST_CTS_TCL = $(VRS_FLOW)/scripts/after_clock_tree.tcl
 export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 15
+export VRS_REPAIR_HOLD = 1
 
 # ROUTING
 # Signals route on M2 to M6, with M6 kept off the reserved band by its

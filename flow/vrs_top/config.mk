@@ -51,13 +51,14 @@ export MAX_ROUTING_LAYER = M7
 
 # The spine rows run along the slices' pin edges. The platform's row halo of
 # 2 um would cut seven rows on each side of the spine down to the channel
-# mouths, a quarter of the rows that the spine was sized for. Two rows are cut
-# on each side instead. With one, the final placement check of the detailed
-# placer flagged the MX slice u_slice6 as a padding failure (DPL-0011) with no
-# cell beside it, and with none it reads the origin of an MX slice, on its
-# north edge, as a cell in the first spine row (DPL-0033).
-export MACRO_ROWS_HALO_X = 0
-export MACRO_ROWS_HALO_Y = 0.54
+# mouths, a quarter of the rows that the spine was sized for. One row is cut
+# on each side instead: with none, the detailed placer's padding check reads
+# the origin of an MX slice, on its north edge, as a cell in the first spine
+# row (DPL-0033). The channels between slices hold no cells, so a halo of
+# 3 um across them removes their rows. A channel row that ended exactly at an
+# MX slice's origin failed the same check.
+export MACRO_ROWS_HALO_X = 3.0
+export MACRO_ROWS_HALO_Y = 0.27
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
@@ -77,14 +78,16 @@ export POST_CTS_TCL = $(VRS_FLOW)/scripts/after_clock_tree.tcl
 export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 15
 
-# ROUTING
-# Signals route on M2 to M7. M8 and M9 carry the power mesh alone.
-export MIN_ROUTING_LAYER = M2
+# After the first tree, hold misses reached 110 ps at the fast corner and
+# hold repair stopped at its buffer limit (RSZ-0060) after 4,810 buffers.
+# Hold is left unrepaired until the tree's balance is understood.
+export VRS_REPAIR_HOLD = 0
 
-# ECO
-# The last repairs run on the routed database, with extracted parasitics at
-# both corners, before the fill.
-export PRE_FILLCELL_TCL = $(VRS_FLOW)/scripts/routed_eco.tcl
+# ROUTING
+# Signals route on M2 to M7. M8 and M9 carry the power mesh alone. The repair
+# after global routing would take up hold again.
+export MIN_ROUTING_LAYER = M2
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISH
 # The platform gives M8 and M9 no resistance, which stops the final report's

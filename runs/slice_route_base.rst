@@ -1,0 +1,99 @@
+Slice clock tree, routing and sign-off, base revision
+=====================================================
+
+The first run of the slice from its placed database to GDS, followed by the
+sign-off command in full. It gave the routed slice that the top's views come
+from, and showed every class of miss that the slice has.
+
+What was run
+------------
+
+``make slice-global-route``, then ``make slice-route slice-final``, eight
+threads, on the RTL of commit cee37a8 (the RTL has not changed since). The
+routed ECO stage was then run three times on the routed database, each time
+followed by the finish and GDS steps and by ``signoff run
+signoff/vrs_slice.toml`` in full (four or six threads):
+
+#. No ECO. Sign-off run 1.
+#. ECO with register file clock gates, scan output buffers, setup and hold
+   repair at 5 ps margins, every signal net routed again. Sign-off run 2.
+#. The same ECO with a 15 ps hold margin and a slew margin of 15%. Sign-off
+   run 3.
+
+A first form of the ECO that kept the wires of untouched nets and routed only
+the changed ones failed in the detailed router::
+
+  Error: checkConnectivity break, net fetch_index[147]
+  Command terminated by signal 11
+
+after 1,266,680 markers in its first pass. Routing every signal net again from
+the incremental global route's guides took 47 minutes and converged to no
+marker.
+
+Clock tree and repair
+---------------------
+
+The tree builder put the 57 clock gates on one tree and the 1,048 ungated
+registers on another, and balanced them with delay buffers. At the slow corner
+the register clock pins span 336 to 396 ps, mean 341 ps (sign-off run 1:
+clock skew 63 ps, skew at port registers 26 ps, clock pin slew 45.5 ps at the
+typical corner against the limit of 60).
+
+Hold repair after the tree, with the 15 ps margin of the flow and the scan
+enable left free, added 5,283 buffers on 3,947 endpoints, most of them on
+scan paths between neighbouring registers on differently delayed branches.
+That took the slice from 29,021 to 34,304 cells and its utilization from
+45.0% to 50.7%, just over the 50% target.
+
+Global route had no overflow, with setup at -2.9 ps at the slow corner on the
+estimate. Detailed routing took 44 minutes, from 14,917 markers after the
+first pass to none after the sixth.
+
+Misses and their fixes
+----------------------
+
+Sign-off run 1 found three classes of miss:
+
+- Setup -6.4 ps at the enable of tag bank 2's read clock gate. The gate sits
+  early on the tree (157 ps against 341 ps at the registers), so its enable
+  has less than a cycle.
+- Slew of 387 ps at the clock pins of all six register files, against the
+  320 ps limit. An ICGx1 drives the 25 fF macro clock pin.
+- The four scan outputs meet the last register of their chains with no buffer,
+  since the chains are stitched after the port buffers are placed.
+
+The ECO gives each register file's gate an ICGx8DC. The sharper edge moved the
+macro clocks about 50 ps earlier and broke 25 register file input paths by up
+to 58 ps, so the ECO adds delay buffers ahead of each gate until the macro's
+clock arrival is back where the tree had put it (seven BUFx2 a gate). That
+also gave the gate's enable the time it lacked, and setup was clean before
+rerouting.
+
+Sign-off run 2, after the full reroute, met setup (+3.3 ps) but found hold at
+-1.7 ps on eight register file data inputs at the fast corner and the scan
+enable tree 5% over the slew limit (337 ps), both moved by the new wiring.
+Round 3 keeps a hold margin of 15 ps and a slew margin of 15% for that reason.
+
+Figures
+-------
+
+=========================  ==================  ==================
+Sign-off run               1 (no ECO)          2 (first ECO)
+=========================  ==================  ==================
+Setup, SS, func            -6.4 ps             +3.3 ps
+Hold, FF                   +8.2 ps             -1.7 ps (8 endpoints)
+Slew misses, SS            12 pins             18 pins
+Port buffers               4 scan outputs      met
+Cells (taps, fill aside)   35,282              35,478
+Cell area                  4,699.8 um2         4,719.3 um2
+Power, workload            16.8 mW             17.0 mW
+Static IR drop             0.63% (4.4 mV)      0.63%
+Router markers, DRC, LVS   0, 0, pass          0, 0, pass
+Gate simulation            24 of 24            24 of 24
+=========================  ==================  ==================
+
+Both runs passed bench, coverage (100% of lines and branches), mutants,
+equivalence, crossings, clocks, placement, grid, routing, power, IR, DRC and
+LVS. Both failed the record check, since ``runs/signoff.csv`` had no row yet.
+The IR figure is for the workload's power with 1.5 mW added to each register
+file, fed at the slice's M6 pins, against the 0.8% share.
