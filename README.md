@@ -18,11 +18,24 @@ with its eight slices around the spine.
 
 ## Status
 
-The base revision is at the trial netlist. The RTL of both levels is whole
-and at full size, the testbench passes all twelve runs, and both levels are
-placed with the constraints of the sign-off. Nothing is signed off: clock
-trees, hold repair, routing, power and IR, DRC and LVS, the hand-off views
-and the final revision are open, and `make signoff` does not exist yet.
+The base revision is in its first full pass. The slice is clocked, routed to
+GDS and judged by the sign-off command in full; the top is placed with its
+clock tree but not routed. Nothing is signed off. The misses stand in
+`signoff/pending` and the slice's run in `runs/slice_route_base.rst`.
+
+Slice, sign-off run 2 (commit 1b703d4, the routed ECO with 5 ps margins):
+setup +3.3 ps at SS, hold -1.7 ps at FF on eight register file inputs, 18
+slew misses on the scan enable tree (337 ps against 320 ps), no router marker,
+DRC and LVS pass, static IR drop 0.63% against the 0.8% share, 17.0 mW in the
+workload, gate simulation, coverage (100% of lines and branches) and mutants
+pass. The third ECO round is routed and not judged yet.
+
+Top: after its tree, setup is -558.7 ps and hold -134.1 ps on the estimate,
+because the tree does not carry the slices' internal insertion of about
+345 ps; global routing stopped at 228 overflow. Balancing the top's registers
+to the slices' insertion is the next work.
+
+RTL freeze is not declared yet.
 
 ![Placed top, density map](runs/vrs_top_placed.png)
 
