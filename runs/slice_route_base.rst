@@ -74,26 +74,44 @@ Sign-off run 2, after the full reroute, met setup (+3.3 ps) but found hold at
 enable tree 5% over the slew limit (337 ps), both moved by the new wiring.
 Round 3 keeps a hold margin of 15 ps and a slew margin of 15% for that reason.
 
+Round 3 closed every class. Sign-off run 3 (commit of this record, database
+of round 3) passed all checks but two, and both only asked for their pending
+rows to be removed: slack (setup +1.6 ps, hold +9.4 ps at FF) and electrical
+(no slew miss, worst 273 ps at SS). With the rows gone, run 4 recorded the
+figures in ``runs/signoff.csv`` and failed only the record check on its own
+pending row. Run 5, with nothing pending, is the slice's sign-off verdict.
+
 Figures
 -------
 
-=========================  ==================  ==================
-Sign-off run               1 (no ECO)          2 (first ECO)
-=========================  ==================  ==================
-Setup, SS, func            -6.4 ps             +3.3 ps
-Hold, FF                   +8.2 ps             -1.7 ps (8 endpoints)
-Slew misses, SS            12 pins             18 pins
-Port buffers               4 scan outputs      met
-Cells (taps, fill aside)   35,282              35,478
-Cell area                  4,699.8 um2         4,719.3 um2
-Power, workload            16.8 mW             17.0 mW
-Static IR drop             0.63% (4.4 mV)      0.63%
-Router markers, DRC, LVS   0, 0, pass          0, 0, pass
-Gate simulation            24 of 24            24 of 24
-=========================  ==================  ==================
+=========================  ==================  ==================  ==================
+Sign-off run               1 (no ECO)          2 (first ECO)       3 and 4 (round 3)
+=========================  ==================  ==================  ==================
+Setup, SS, func            -6.4 ps             +3.3 ps             +1.6 ps
+Hold, FF                   +8.2 ps             -1.7 ps (8 ends)    +9.4 ps
+Slew misses, SS            12 pins             18 pins             none (worst 273 ps)
+Port buffers               4 scan outputs      met                 met
+Cells (taps, fill aside)   35,282              35,478              26,588 logic cells
+Cell area                  4,699.8 um2         4,719.3 um2         4,754.4 um2
+Power, workload            16.8 mW             17.0 mW             16.96 mW
+Static IR drop             0.63% (4.4 mV)      0.63%               0.64% (4.45 mV)
+Router markers, DRC, LVS   0, 0, pass          0, 0, pass          0, 0, pass
+Gate simulation            24 of 24            24 of 24            24 of 24
+=========================  ==================  ==================  ==================
 
-Both runs passed bench, coverage (100% of lines and branches), mutants,
+Runs 1 to 4 passed bench, coverage (100% of lines and branches), mutants,
 equivalence, crossings, clocks, placement, grid, routing, power, IR, DRC and
-LVS. Both failed the record check, since ``runs/signoff.csv`` had no row yet.
-The IR figure is for the workload's power with 1.5 mW added to each register
-file, fed at the slice's M6 pins, against the 0.8% share.
+LVS. Runs 1 and 2 failed the record check, since ``runs/signoff.csv`` had no
+row yet. The IR figure is for the workload's power with 1.5 mW added to each
+register file, fed at the slice's M6 pins, against the 0.8% share. The cell
+count of run 3 is the sign-off's own count of logic cells, buffers and ties
+aside, and is not comparable with the flow's counts of runs 1 and 2.
+
+In run 3 the clock pins of the port registers lie within 24.5 ps of their
+mean at SS (limit 62.5 ps), and the clock pin slew is at most 45.4 ps at the
+typical corner (limit 60 ps). The mutants check caught 26 of 30 mutants of the
+whole design (bar 85%) and 18 of 20 of the control logic (bar 70%). The four
+survivors in reference tracking and the two in control need better bench
+cases, listed in the README.
+
+The routed slice is ``runs/vrs_slice_routed.png``.

@@ -25,8 +25,9 @@ proc save_routed_image { } {
   gui::fit
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/Macro" visible true
-  gui::set_display_controls "Instances/StdCells" visible true
+  gui::set_display_controls "Instances/StdCells/*" visible true
   gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible true
   gui::set_display_controls "Nets/Signal" visible true
   gui::set_display_controls "Nets/Clock" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
