@@ -86,9 +86,24 @@ set_false_path -hold -from [get_ports {rst_n hresetn}]    ;# asynchronous pins
 # Test
 # The implementation flow times scan_en and test_mode like the other core
 # inputs, so they get buffer trees. The sign-off modes hold them constant.
-# Scan data has no functional budget. Half a core period keeps it timed in
-# functional mode.
-set_input_delay {*}$core -max 625 [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$core -max 625 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$core -max 625 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+
+# Scan data
+# Scan data carries nothing in functional mode. A fifth of a core period keeps
+# the scan ports timed there without taking time from the chains' long wires
+# into the slices. Chain 35 shifts on hclk, the others on clk.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for { set chain 0 } { $chain < 35 } { incr chain } {
+  lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 250 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max 250 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_input_delay {*}$fabric -max 250 [get_ports {scan_in[35]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$fabric -max 250 [get_ports {scan_out[35]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[35]}]

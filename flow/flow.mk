@@ -123,7 +123,7 @@ $(1)-final: $$($(3)_RESULTS)/6_final.gds
 
 $$($(3)_BUILD)/stamps/cts.hash: $$($(3)_RESULTS)/3_place.odb flow-always
 	@$$(call stamp,$$($(3)_CONFIG),LIBRARIES|CLOCK TREE,$$($(3)_RESULTS)/3_place.odb $$($(3)_RESULTS)/3_place.sdc \
-	  $$(PROJECT_DIR)/constraints/$(2).sdc $$(FLOW_DIR)/scripts/after_clock_tree.tcl)
+	  $$(PROJECT_DIR)/constraints/$(2).sdc $$(FLOW_DIR)/scripts/after_clock_tree.tcl $(4))
 
 $$($(3)_RESULTS)/4_cts.odb: $$($(3)_BUILD)/stamps/cts.hash
 	$$(call orfs,$(2)) do-cts
@@ -273,4 +273,6 @@ $(TOP_BUILD)/reports/congestion.txt: $(TOP_BUILD)/stamps/congestion.hash
 	mkdir -p $(dir $@) && $(call orfs_run,vrs_top,flow/scripts/congestion.tcl,3_place.odb) REPORT_FILE=$@ \
 	  IMAGE_FILE=$(FLOW_BUILD)/flow/vrs_top_congestion.png
 
-$(eval $(call backend_stages,top,vrs_top,TOP))
+TOP_CLOCK_TREE_FILES := $(FLOW_DIR)/vrs_top/after_clock_tree.tcl $(PROJECT_DIR)/constraints/vrs_top_func.sdc \
+  $(SLICE_VIEWS)/vrs_slice_slow.lib
+$(eval $(call backend_stages,top,vrs_top,TOP,$(TOP_CLOCK_TREE_FILES)))

@@ -11,13 +11,28 @@ odb = "build/vrs_top/$rev/results/6_final.odb"
 gds = "build/vrs_top/$rev/results/6_final.gds"
 
 # PORT BUDGETS
-# Scan ports take the tightest functional budget of the top's interfaces in
-# func, and every port keeps it in shift besides the scan data.
+# Scan data carries nothing in func and keeps a fifth of a core period there.
+# In shift every port keeps the tightest functional budget besides the scan
+# data.
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 0.625]
-output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.625]
 
 [[timing.port]]
 name = "*"
@@ -32,10 +47,10 @@ gds = "build/vrs_slice/$rev/results/6_final.gds"
 lib = { slow = "build/vrs_slice/$rev/abstract/vrs_slice_slow.lib", typical = "build/vrs_slice/$rev/abstract/vrs_slice_typical.lib", fast = "build/vrs_slice/$rev/abstract/vrs_slice_fast.lib" }
 
 [power]
-# Each slice draws its own measured power (16.8 mW in the workload, slice
-# sign-off run of the first full pass) plus 1.5 mW for each of its six
-# register files, which the top's IR analysis must carry.
-macro_mw.vrs_slice = 25.8
+# Each slice draws its own measured power (16.96 mW in the workload, slice
+# sign-off run 5 of the routed slice) plus 1.5 mW for each of its six register
+# files, which the top's IR analysis must carry.
+macro_mw.vrs_slice = 26.0
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -42,6 +42,28 @@ proc clock_port { net } {
   return ""
 }
 
+# The clock gate of a register is the first one that its clock pin traces back
+# to through buffers, and "" for an ungated register.
+proc clock_gate { net } {
+  while { $net != "NULL" } {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "NULL" } {
+      return ""
+    }
+    switch -glob [[$driver getMaster] getName] {
+      ICG* { return [$driver getName] }
+      BUF* { set net [[$driver findITerm A] getNet] }
+      default { return "" }
+    }
+  }
+  return ""
+}
+
 # Rows of registers in bands of eight cell rows, alternately west to east and
 # back, climbing or descending.
 proc serpentine { flops band upward } {
@@ -83,7 +105,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 963 "No scan chain for clock $clock of [$inst getName]."
   }
   lassign [$inst getLocation] x y
-  dict lappend flops_of_clock $clock [list $inst $x $y]
+  dict lappend flops_of_clock $clock [list $inst $x $y [clock_gate [[$inst findITerm CLK] getNet]]]
 }
 
 # STITCHING
@@ -101,17 +123,41 @@ dict for {clock chains} $chains_of_clock {
     set first [expr { $strip * $count / $chain_count }]
     set last [expr { ($strip + 1) * $count / $chain_count - 1 }]
     set members [lrange $flops $first $last]
-    set middle [lindex $members [expr { [llength $members] / 2 }] 1]
-    set west {}
-    set east {}
-    foreach flop $members {
-      if { [lindex $flop 1] < $middle } {
-        lappend west $flop
-      } else {
-        lappend east $flop
+    if { [info exists ::env(VRS_SCAN_ORDER)] && $::env(VRS_SCAN_ORDER) eq "gate" } {
+      # With VRS_SCAN_ORDER=gate the registers of each clock gate follow one
+      # another, gates in order of their mean x, so that shift paths between
+      # separate clock branches occur only where the chain changes gate.
+      set groups {}
+      foreach flop $members {
+        dict lappend groups [lindex $flop 3] $flop
       }
+      set placed_groups {}
+      dict for {gate group} $groups {
+        set sum 0
+        foreach flop $group {
+          incr sum [lindex $flop 1]
+        }
+        lappend placed_groups [list [expr { $sum / [llength $group] }] $group]
+      }
+      set order {}
+      set upward 1
+      foreach entry [lsort -integer -index 0 $placed_groups] {
+        lappend order {*}[serpentine [lindex $entry 1] $band $upward]
+        set upward [expr { !$upward }]
+      }
+    } else {
+      set middle [lindex $members [expr { [llength $members] / 2 }] 1]
+      set west {}
+      set east {}
+      foreach flop $members {
+        if { [lindex $flop 1] < $middle } {
+          lappend west $flop
+        } else {
+          lappend east $flop
+        }
+      }
+      set order [concat [serpentine $west $band 1] [serpentine $east $band 0]]
     }
-    set order [concat [serpentine $west $band 1] [serpentine $east $band 0]]
 
     # A chain must not end on the first stage of a synchronizer.
     set end [expr { [llength $order] - 1 }]

@@ -61,31 +61,36 @@ export MACRO_ROWS_HALO_X = 3.0
 export MACRO_ROWS_HALO_Y = 0.27
 
 # PLACEMENT
-export PLACE_DENSITY = 0.62
+# The rows are a quarter used. At a target density of 0.62 the placer packed
+# the dispatch queues at the middle of the spine, and global routing overflowed
+# there (228 edges, most on M2, M4 and M6).
+export PLACE_DENSITY = 0.45
 export VRS_SCAN_CHAINS = 32:clk 33:clk 34:clk 35:hclk
+
+# Chains stitched by location alone crossed between the branches of 104 clock
+# gates at almost every step, and after the tree 6,880 shift paths missed hold
+# (12,179 hold buffers did not mend them). Each gate's registers are therefore
+# kept together in the chain.
+export VRS_SCAN_ORDER = gate
 export POST_GLOBAL_PLACE_TCL = $(VRS_FLOW)/scripts/after_global_place.tcl
 export POST_RESIZE_TCL = $(VRS_FLOW)/scripts/supply_connect.tcl
 
 # CLOCK TREE
 # The slices are macro sinks. Their timing models carry the insertion delay
-# inside each slice, which the tree builder adds when it balances the top's
-# own registers against the slices' registers. Timing repair waits for the SDC
-# to be read again with the tree in place.
+# inside each slice. After the tree, the top's own script delays each slice's
+# clock pin to the mean arrival of the top's registers, and timing repair
+# follows with the functional mode's SDC.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export VRS_SDC = $(VRS_ROOT)/constraints/vrs_top.sdc
-export POST_CTS_TCL = $(VRS_FLOW)/scripts/after_clock_tree.tcl
+export VRS_SDC = $(VRS_ROOT)/constraints/vrs_top_func.sdc
+export VRS_SLICE_SLOW_LIB = $(SLICE_VIEWS)/vrs_slice_slow.lib
+export POST_CTS_TCL = $(VRS_FLOW)/vrs_top/after_clock_tree.tcl
 export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 15
 
-# After the first tree, hold misses reached 110 ps at the fast corner and
-# hold repair stopped at its buffer limit (RSZ-0060) after 4,810 buffers.
-# Hold is left unrepaired until the tree's balance is understood.
-export VRS_REPAIR_HOLD = 0
-
 # ROUTING
-# Signals route on M2 to M7. M8 and M9 carry the power mesh alone. The repair
-# after global routing would take up hold again.
+# Signals route on M2 to M7. M8 and M9 carry the power mesh alone. Timing is
+# repaired once, after the tree, and judged again on the routed database.
 export MIN_ROUTING_LAYER = M2
 export SKIP_INCREMENTAL_REPAIR = 1
 

@@ -60,14 +60,15 @@ if { $reservation == "" } {
 
 # SPINE
 # The spine carries about 949 wires across its worst cut, at the middle of the
-# die, on M4 and M6 (the specification's Floorplan, Spine). Half the tracks of
-# the spine and of both reserved bands are counted for them. The plan's two
-# thirds gave a 15.12 um spine whose global route overflowed by about 100
-# horizontal tracks just east of the centre, since local wiring, pin access
-# and the router's derating take more than a third. The spine must also hold
-# the top's own cells at half density.
+# die, on M4 and M6 (the specification's Floorplan, Spine). Two fifths of the
+# tracks of the spine and of both reserved bands are counted for them. The
+# plan's two thirds gave a 15.12 um spine whose global route overflowed by
+# about 100 horizontal tracks just east of the centre. Half gave 28.08 um,
+# which routed after placement but overflowed by 228 edges on M2, M4 and M6
+# in the middle third once the clock tree and 7,000 hold buffers stood there.
+# The spine must also hold the top's own cells at half density.
 set cut_wires 949
-set through_share 0.5
+set through_share 0.4
 set tech [ord::get_db_tech]
 set tracks_per_um 0.0
 foreach layer {M4 M6} {
