@@ -2,3 +2,9 @@ run,level,revision,stage,wns_ps,tns_ps,hold_ps,placement_overflow,global_route_o
 slice_placement_base,vrs_slice,base,3_place,59.6,0,-14.3,0.099,not run,not routed,4153,44.7,slice_placement_base.rst
 top_placement_base,vrs_top,base,3_place,36.4,0,-3.1,0.098,77,not routed,3872,24.8,top_placement_base.rst
 slice_placement_base_2,vrs_slice,base,3_place,39.0,0,-13.7,0.099,not run,not routed,4167,45.0,slice_placement_base.rst
+slice_route_base_1,vrs_slice,base,6_final sign-off run 1,-6.4,not recorded,8.2,not recorded,0,0,4699.8,50.7,slice_route_base.rst
+slice_route_base_2,vrs_slice,base,6_final sign-off run 2 (ECO),3.3,0,-1.7,not recorded,0,0,4719.3,51.0,slice_route_base.rst
+slice_route_base_3,vrs_slice,base,6_final sign-off runs 3 to 6 (ECO round 3),1.6,0,9.4,not recorded,0,0,4754.4,51.3,slice_route_base.rst
+top_route_base_A,vrs_top,base,4_cts (stock tree),-558.7,not recorded,-134.1,not recorded,228,not routed,not recorded,not recorded,top_route_base.rst
+top_route_base_D,vrs_top,base,5_1_grt stopped,-338.8,-370.4,15.0,not recorded,625 after 5 rounds,not routed,not recorded,not recorded,top_route_base.rst
+top_route_base_E,vrs_top,base,6_final sign-off run 1,-29.0,-29.0,-69.3,not recorded,0,37742 V6.S.1-2-3,4727.5,18.3,top_route_base.rst

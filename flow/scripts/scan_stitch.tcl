@@ -16,12 +16,14 @@ proc chain_port_net { block name } {
 }
 
 # The clock of a register is the port that its clock pin traces back to
-# through clock gates and buffers.
-proc clock_port { net } {
+# through clock gates and buffers, and its clock gate the first gate on that
+# way ("" for an ungated register).
+proc clock_source { net } {
+  set gate ""
   while { $net != "NULL" } {
     foreach port [$net getBTerms] {
       if { [$port getIoType] == "INPUT" } {
-        return [$port getName]
+        return [list [$port getName] $gate]
       }
     }
     set driver "NULL"
@@ -31,37 +33,20 @@ proc clock_port { net } {
       }
     }
     if { $driver == "NULL" } {
-      return ""
+      break
     }
     switch -glob [[$driver getMaster] getName] {
-      ICG* { set net [[$driver findITerm CLK] getNet] }
-      BUF* { set net [[$driver findITerm A] getNet] }
-      default { return "" }
-    }
-  }
-  return ""
-}
-
-# The clock gate of a register is the first one that its clock pin traces back
-# to through buffers, and "" for an ungated register.
-proc clock_gate { net } {
-  while { $net != "NULL" } {
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
+      ICG* {
+        if { $gate == "" } {
+          set gate [$driver getName]
+        }
+        set net [[$driver findITerm CLK] getNet]
       }
-    }
-    if { $driver == "NULL" } {
-      return ""
-    }
-    switch -glob [[$driver getMaster] getName] {
-      ICG* { return [$driver getName] }
       BUF* { set net [[$driver findITerm A] getNet] }
-      default { return "" }
+      default { break }
     }
   }
-  return ""
+  return [list "" $gate]
 }
 
 # Rows of registers in bands of eight cell rows, alternately west to east and
@@ -100,12 +85,12 @@ foreach inst [$block getInsts] {
   if { ![string match SDFH* [[$inst getMaster] getName]] } {
     continue
   }
-  set clock [clock_port [[$inst findITerm CLK] getNet]]
+  lassign [clock_source [[$inst findITerm CLK] getNet]] clock gate
   if { ![dict exists $chains_of_clock $clock] } {
     utl::error FLW 963 "No scan chain for clock $clock of [$inst getName]."
   }
   lassign [$inst getLocation] x y
-  dict lappend flops_of_clock $clock [list $inst $x $y [clock_gate [[$inst findITerm CLK] getNet]]]
+  dict lappend flops_of_clock $clock [list $inst $x $y $gate]
 }
 
 # STITCHING

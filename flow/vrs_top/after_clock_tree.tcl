@@ -32,11 +32,14 @@ set gate_target [tcl::mathfunc::max {*}[lmap pin $gate_pins { clock_arrival $pin
 set gate_buffers 0
 foreach pin $gate_pins {
   set gate [get_full_name [get_cells -of_objects $pin]]
+  # Escaped names with dots and brackets did not match between the netlist and
+  # the extracted parasitics, so the new cells take plain names.
+  regsub -all {[^A-Za-z0-9]+} $gate _ stem
   set delays 0
   while { [clock_arrival $pin] < $gate_target - 12.0 && $delays < 16 } {
     incr delays
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
-      -buffer_name ${gate}_clock_delay_$delays -net_name ${gate}_clock_$delays
+      -buffer_name ${stem}_clock_delay_$delays -net_name ${stem}_clock_$delays
   }
   incr gate_buffers $delays
 }

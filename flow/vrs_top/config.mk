@@ -98,3 +98,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # The platform gives M8 and M9 no resistance, which stops the final report's
 # drop analysis.
 export PRE_FINAL_REPORT_TCL = $(VRS_FLOW)/vrs_top/mesh_resistance.tcl
+
+# The slices' layout comes from the slice's own GDS.
+export ADDITIONAL_GDS = $(VRS_ROOT)/build/vrs_slice/$(FLOW_VARIANT)/results/6_final.gds

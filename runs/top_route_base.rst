@@ -1,0 +1,209 @@
+Top clock tree and routing, base revision
+=========================================
+
+The runs that took the top from its placed database through the clock tree,
+global and detailed routing to GDS, with the slice views of the signed-off
+slice. They decided how the top's clock is balanced against the slices, how
+its scan chains are ordered and how tall the spine must be.
+
+What was run
+------------
+
+The slice views (abstract and three timing models, each model in a session of
+its own) were written again from the slice's round-3 database. The LEF came
+out byte for byte as before. Then ``make top-global-route
+SLICE_VIEWS_AS_BUILT=1`` ran the top from synthesis five times on eight
+threads, each time with the fixes below, and the last one went on with
+``make top-final``. Runs A to D stopped in the tree stage or at global route.
+The RTL is that of commit cee37a8.
+
+Run A: the stock tree
+---------------------
+
+The tree builder put the eight slices and the 103 clock gates of ``clk`` on one
+tree (111 sinks) and the 668 ungated registers on another. With the flow SDC,
+which leaves ``scan_en`` free, setup was -558.7 ps on the ``scan_en`` fanout,
+a path that both sign-off modes hold constant. With the functional SDC the
+real picture at the slow corner was::
+
+  slice clock pins         377 to 419 ps
+  clock gate pins          572 to 788 ps
+  top registers            715 to 876 ps, mean 802 ps
+
+The slice's model gives 269 to 345 ps of insertion inside it (middle 307 ps),
+so its registers stood about 100 ps before the top's. Hold repair stopped at
+its buffer limit::
+
+  [INFO RSZ-0032] Inserted 4810 hold buffers.
+  [ERROR RSZ-0060] Max buffer count reached.
+
+A tree built again with hold repair left out reached global route, which left
+228 overflowing edges in the middle of the spine.
+
+Runs B and C: balancing the tree
+--------------------------------
+
+``flow/vrs_top/after_clock_tree.tcl`` replaces the common post-tree script
+at the top. Run B added clock buffers ahead of each slice's pin until the
+middle of its insertion reached the top's mean (four or five BUFx4 a slice).
+Hold still failed on 7,824 endpoints, 9,570 buffers in. The misses were
+mostly shift paths between registers of different clock gates, since the
+gate pins spread over 216 ps.
+
+Run C first brought every gate to the latest gate's arrival (399 BUFx2 in
+all), then the ungated tree's root to the gated registers' mean (five BUFx4),
+then the slices::
+
+  [INFO FLW-1053] 103 clock gates brought to 787.8 ps with 399 buffers.
+  [INFO FLW-1055] Ungated registers at 902.6 ps with 5 buffers, gated registers at 892.3 ps.
+  [INFO FLW-1051] Top registers: 6528, mean clock arrival 893.3 ps. Slice insertion 307.6 ps.
+
+The top's registers then lay within 853 to 936 ps, but hold repair failed
+again (6,880 endpoints, 12,179 buffers, RSZ-0060 at a limit of 50%). The
+branches now part at the root, so the 5% derate acts on most of 900 ps of
+clock path, and the chains, stitched by location, stepped from one gate's
+branch to another's at almost every register. Input ports also missed hold by
+up to 133 ps, because the SDC's reference register had been chosen before the
+buffers moved the mean.
+
+Run D: scan order and port buffers
+----------------------------------
+
+The stitching script keeps each clock gate's registers together in a chain
+when ``VRS_SCAN_ORDER`` is ``gate`` (the top only), gates in order of their
+mean x. The scan ports, which met their chains' end registers directly, get a
+buffer each, and the SDC is read again after the balancing. Hold repair then
+closed (4,696 endpoints, 7,016 buffers, +15.0 ps against the 15 ps margin).
+
+Setup was -338.8 ps on one path, from ``scan_in[35]`` into the ``hclk`` chain,
+because the SDC timed every scan input against ``clk``. Chain 35 is now timed
+against ``hclk``, and scan data has a functional budget of 250 ps instead of
+625 ps, since it carries nothing in functional mode. Paths from the scan ports
+into the far slices had missed by up to 21.6 ps with the larger budget.
+
+Global route overflowed again. After five rounds of rip-up::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              712587        233326           32.74%             2 /  1 / 243
+  M4              683974        307339           44.93%             2 /  0 / 165
+  M6              745064        244971           32.88%             2 /  0 / 114
+  M7              920062         28648            3.11%             1 /  1 / 99
+  Total          4545255       1086311           23.90%             7 /  4 / 625
+
+The horizontal overflow lay in the spine between x = 150 and 350 um, where
+the dispatch queues, their clock gates and now 7,000 hold buffers stand, and
+some vertical overflow in the channel south of the spine between x = 200 and
+250 um. The router also dropped the tree's double-spacing rules one clock net
+at a time, each with a round of rip-up, so a single global route ran past
+30 minutes and was stopped.
+
+Run E: a taller spine
+---------------------
+
+The spine's height now counts two fifths of the tracks for through wires
+rather than half::
+
+  [INFO FLW-1003] Spine 41.04 um (152 rows): routing needs 40.85 um with 28.26 um reserved in each band, placement 14.18 um for 3572.9 um2 of cells.
+  [INFO FLW-1004] Die 562.518 x 218.700 um from slices of 134.082 x 84.780 um.
+
+The post-tree script also takes the tree's wire rules off. The bumps file was
+written again for the new die (84 bumps a rail). After the tree::
+
+  [INFO RSZ-0046] Found 5370 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 7196 hold buffers.
+  worst slack max 16.8
+  worst slack min 15.0
+  tns max 0.0
+
+and global route finished with no overflow::
+
+  Total          5625158       1068290           18.99%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 675851 um
+
+Figures
+-------
+
+=============================  ============  ============  ============  ============  ============
+Run                            A             B             C             D             E
+=============================  ============  ============  ============  ============  ============
+Spine                          28.08 um      28.08 um      28.08 um      28.08 um      41.04 um
+Clock balance                  stock         slices        gates, root,  as C          as C
+                                                           slices
+Scan order                     location      location      location      by gate       by gate
+Hold endpoints after tree      not counted   7,824         6,880         4,696         5,370
+Hold buffers                   4,810         9,570         12,179        7,016         7,196
+Hold repair                    RSZ-0060      RSZ-0060      RSZ-0060      +15.0 ps      +15.0 ps
+Setup after repair             not reached   not reached   not reached   -338.8 ps     +16.8 ps
+Global route overflow          228           not run       not run       625 (5 rds)   0
+=============================  ============  ============  ============  ============  ============
+
+Slacks are the flow's, with both corners loaded and placement parasitics.
+
+Detailed routing and finish
+---------------------------
+
+Detailed routing of run E took 50 minutes on eight threads and up to 28 GB,
+from 15,756 markers after the first pass to 1,975, 54 and 25, then none after
+the stubborn-tile passes. The first GDS merge stopped because the slice had no
+layout::
+
+  [ERROR] LEF Cell 'vrs_slice' has no matching GDS/OAS cell. Cell will be empty.
+
+The top now names the slice's GDS under ``ADDITIONAL_GDS``. The flow's final
+report, with both corners loaded, gave setup -23.3 ps, hold -17.4 ps and slew
+up to 383 ps against 320 ps. The routed picture is
+``runs/vrs_top_routed.png``.
+
+Sign-off run 1
+--------------
+
+``signoff run signoff/vrs_top.toml`` in full, eight threads, 42 minutes, on
+the database of run E. It passed lock, placement, size, grid, design, macros,
+corners, clocks (16 items), constrained, exceptions, sdc, LVS, equivalence,
+routing, coverage, bench, RTL, gate simulation, mutants and goals, and failed:
+
+=============  =========================================================================
+Check          Finding
+=============  =========================================================================
+structure      ``ahb_hresp`` constant and 30 unread AHB-Lite inputs, now under [[allow]]
+crossings      207 crossings with no [[crossing]] entry, now listed
+slack          setup -29.0 ps at ``cmpl_ready[3]`` from the core reset register; hold
+               -18.5 ps at FF on ``cmpl_slice[4]`` (59 endpoints), -69.3 ps in shift on
+               ``rst_n`` into its synchronizer
+electrical     26 pins over the slew limit, worst 383 ps
+parasitics     318 clock nets read as partly annotated
+power, ir      stopped: a post-tree buffer's escaped name was not found in the SPEF
+drc            37,742 V6 spacing markers in the top grid's M2 to M7 via stacks
+levels         no slice run found for the slice GDS (slice run 6 was still running)
+record         no top row in ``runs/signoff.csv``
+=============  =========================================================================
+
+The post-tree buffers took the clock gates' hierarchical names, with dots and
+brackets, which the parasitics did not match. They now take plain names; that
+and the via pitch of the top grid need a new run from the floorplan. The
+timing and slew misses need the routed ECO at the top, whose first try
+(the slice's ECO script on a copy of the routed database) stopped in
+legalisation::
+
+  [WARNING DPL-0011] Padding check failed (4).
+   u_slice4
+   ...
+  [ERROR DPL-0033] detailed placement checks failed.
+
+the same check that the MX slices' origins broke at placement.
+
+Flat timing and level checks
+----------------------------
+
+``make flat-timing`` on the sign-off's exported netlists and SPEF of both
+levels (317,905 leaf cells) gave setup -13.6 ps at SS on one top endpoint
+(``cmpl_ready[3]``) and +1.6 ps in every slice, and hold -10.1 ps at FF on 25
+top endpoints (``cmpl_slice[4]``, and slice-to-dispatch paths up to -2.6 ps)
+and +9.4 ps in every slice. The balance holds: at SS the top's registers
+average 832.9 ps and each slice's port registers lie within 18.6 ps of the
+top registers that they talk to (bound 62.5 ps). ``make levels-check``
+passed its rules and reported slice utilization 51.3% against 50%, top
+utilization 18.3%, SLVT 10.7% in the slice, 6.1% in the top and 10.2% over
+the chip, and channels of 5.98 to 6.03 um and 4.05 to 4.12 um.
+``make scan-slice`` and ``make scan-top`` shifted 2,390 and 4,384 bits
+through every chain of the final netlists with no error.

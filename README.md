@@ -9,77 +9,83 @@ order. It is built in ASAP7 at 800 MHz as eight hardened slice partitions
 fakeregfile SRAMs, in SystemVerilog and OpenROAD-flow-scripts with our own Tcl
 hooks.
 
-![Placed slice, density map](runs/vrs_slice_placed.png)
+![Routed top with its eight slices](runs/vrs_top_routed.png)
 
-The placed slice above (run "Slice placement, base revision") has six
-register files along its back edge, the M6 reservation band over the south
-third and all pins on the south edge. Below it in Status is the placed top
-with its eight slices around the spine.
+The routed top above (run E of "Top clock tree and routing, base revision")
+has its eight slices in two rows around the 41 um spine, which holds the top's
+own cells and wiring. The cluster wiring crosses the rows at the channels
+between slices 0 and 1 and slices 2 and 3.
 
 ## Status
 
-The base revision is in its first full pass. The slice is clocked, routed to
-GDS and judged by the sign-off command in full; the top is placed with its
-clock tree but not routed. Nothing is signed off. The misses stand in
-`signoff/pending` and the slice's run in `runs/slice_route_base.rst`.
+The base revision has been through the whole flow at both levels once.
 
-Slice, sign-off run 2 (commit 1b703d4, the routed ECO with 5 ps margins):
-setup +3.3 ps at SS, hold -1.7 ps at FF on eight register file inputs, 18
-slew misses on the scan enable tree (337 ps against 320 ps), no router marker,
-DRC and LVS pass, static IR drop 0.63% against the 0.8% share, 17.0 mW in the
-workload, gate simulation, coverage (100% of lines and branches) and mutants
-pass. The third ECO round is routed and not judged yet.
-
-Top: after its tree, setup is -558.7 ps and hold -134.1 ps on the estimate,
-because the tree does not carry the slices' internal insertion of about
-345 ps; global routing stopped at 228 overflow. Balancing the top's registers
-to the slices' insertion is the next work.
-
-RTL freeze is not declared yet.
-
-![Placed top, density map](runs/vrs_top_placed.png)
+- **The slice is signed off.** `signoff run signoff/vrs_slice.toml` gives
+  SIGNOFF PASS (slice sign-off run 6, database of the routed ECO round 3,
+  built by the flow of commit 3d86d2a with the ECO margins of 1b703d4, checked
+  with the bench of commit ea8ff4c). Its figures are in `runs/signoff.csv`
+  and its record in `runs/slice_route_base.rst`.
+- **The top is routed to GDS and not signed off.** Its first sign-off run
+  (database of commit c52f343 with the slice GDS named for the merge, bench
+  of ea8ff4c) failed ten checks. Every miss stands in `signoff/pending` and
+  in `runs/top_route_base.rst`. The timing and slew misses wait for a routed
+  ECO at the top, the power and parasitics misses for plain names on the
+  post-tree buffers (fixed in the flow, not rebuilt), and the DRC markers for
+  a via pitch in the top grid.
+- **RTL freeze.** The RTL is frozen at commit e4126c5; `rtl/` has not changed
+  since. None of the runs above called for an RTL change. From here on an RTL
+  change needs a reason from a report, a review or a failing test, written in
+  its commit.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1,250 ps | slice +39.0 ps, top +36.4 ps, placed, ideal clocks | placement runs |
-| Hold at FF | 10 ps uncertainty | not repaired yet (placed, ideal clocks: slice -13.7 ps, top -3.1 ps) | placement runs |
-| Fabric clock | 2,500 ps | +663 ps on the hclk group, placed, ideal clocks | top placement run |
-| Lookups per 1,000 cycles | at least 8,000 | 8,000 | bench run `test=workload` |
-| Hit latency | at most 14 cycles | 14 | bench run `test=latency` |
-| Slice utilization | 50% routed | 45.0% placed | slice placement run |
-| Top channels | at most 10 um | 6 um between slices, 4.05 um to the die edge | top placement run |
-| Die | none given | 563.6 x 205.7 um (plan 506 x 182) | top placement run |
-| SLVT share | at most 25% of cells | slice 12.1%, top 6.7%, placed | placement runs |
-| Slice cells | 25,000 planned | 29,691 synthesized | slice placement run |
-| Top cells, own logic | 14,000 planned | 17,666 synthesized | top synthesis |
-| Static IR drop | 0.8% slice, 1.2% top | not run | |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `signoff --only mutants`, top |
+| Core clock, setup at SS 0.63 V 100 C | 1,250 ps | slice +1.6 ps; top -29.0 ps on one output (`cmpl_ready[3]`); flat -13.6 ps on the same path | slice run 6, top run 1, flat timing |
+| Hold at FF, and in shift | 10 ps uncertainty | slice +9.4 ps; top -18.5 ps at FF (59 endpoints), -69.3 ps in shift on `rst_n`; flat -10.1 ps | same |
+| Fabric clock | 2,500 ps | met in top run 1 | top run 1 |
+| Lookups per 1,000 cycles | at least 8,000 | 8,000 | bench `test=workload`, top run 1 |
+| Hit latency | at most 14 cycles | 14, now also failed by the bench if exceeded | bench `test=latency`, top run 1 |
+| Slice utilization | 50% routed | 51.3% (4,754.4 um2 of cells, 9,260.8 um2 of core less macros) | slice run 3, `make levels-check` |
+| Top channels | at most 10 um | 5.98 to 6.03 um between slices, 4.05 to 4.12 um to the die edge | `make levels-check` |
+| Die | none given yet | 562.5 x 218.7 um, spine 41.04 um | top run E |
+| SLVT share | at most 25% of cells | slice 10.7%, top 6.1%, chip 10.2% | `make levels-check` |
+| Slice cells | 25,000 planned | 29,691 synthesized, 26,588 logic cells routed | slice run 6 |
+| Top cells, own logic | 14,000 planned | 17,861 synthesized | top run 1 |
+| Static IR drop | 0.8% slice, 1.2% top | slice 0.64% (4.45 mV); top not measured (power stopped) | slice run 6, top run 1 |
+| Power, workload | none given | slice 16.96 mW; top not measured | slice run 6 |
+| Clock balance across levels | 62.5 ps | top registers within 18.6 ps of each slice's port registers at SS | flat timing |
+| Scan shift | every chain | 4 slice chains and 36 top chains shift with no error | `make scan-slice scan-top` |
+| Global route overflow, DRC | 0 | slice 0 and 0; top 0 overflow, 37,742 V6 spacing markers | runs |
+| Mutants | 85% of all, 70% of control | slice 28 of 30 and 18 of 20; top 30 of 30 and 19 of 20 | mutant runs of the bench of ea8ff4c |
+| Coverage | 90% of lines and branches | 100% and 100% | slice run 6 |
 
-Bench and mutant figures come from commit e4126c5 and were repeated by the
-CI steps on commit c379b25 (9 steps passed, 27 minutes). The slice figures come
-from the second slice placement run, on commit cee37a8; the top figures from
-the top placement run on the RTL of commit 1823c38, before the wave-timeout
-and configuration-crossing fixes. The spine had to grow from the planned
-15 um to 28.08 um to route globally (77 overflow left), which is why the die
-is taller than planned.
+The CI steps of `make ci` passed on a fresh clone of commit 10a6b77 with an
+empty home folder (9 of 9 steps, 28 minutes).
 
 Open items:
 
-- Clock trees, hold repair, routing, extraction, timing at both corners with
-  parasitics, power, IR drop, DRC and LVS at both levels.
-- The fetch bus reaches the far slices with a 411 ps slew at the placed top,
-  over the 320 ps limit of one port buffer; repair after placement must fix it.
-- With the flow's constraints, which leave `scan_en` free, the top's worst
-  placed path is the `scan_en` fanout at -373 ps; placement repairs no timing,
-  so this waits for repair after the clock tree. Functional mode holds it at 0.
-- Hit latency sits exactly at the limit of 14 cycles; an added register stage
-  on the slice's fast path would break it.
-- Two control mutants survive (the cluster pointer of the crossbar and the
-  acknowledge toggle's reset); both change only timing that the interface
-  specification leaves free.
-- Coverage has not joined CI yet (it reaches 100% of lines and 97% of
-  branches on an earlier bench).
-- Hand-off views, `make signoff`, the final revision.
+- Top: routed ECO (slew and hold), plain buffer names (power, IR,
+  parasitics), the M2 to M7 via pitch (DRC), a second sign-off run with the
+  crossings and AHB-Lite allowances that it has not yet read, then `--record`.
+- The shift SDC of the top lacks the reset pins' hold exception of the
+  functional SDC, so `rst_n` into its synchronizer misses hold in shift.
+- The top's register tree is 900 ps deep at SS, because every branch is
+  delayed to the latest clock gate. A shallower tree would need far fewer hold
+  buffers (7,196 at the top).
+- The slice exceeds its utilization target by 1.3 points, mostly from the
+  5,283 hold buffers after its tree, on shift paths between clock branches.
+  Keeping each clock gate's registers together in the chains, as the top now
+  does, was not tried at the slice.
+- Four slice mutants survive (19 and 23 in the primitive queue's held-block
+  decode, 95 in the next-block choice, 96 in the dispatch output register).
+  None changes a port behaviour that the interface specification fixes. The
+  held-block decode of 19 and 23 saves at most a stall cycle and may be
+  logic that the design does not need. One top mutant survives (103, the
+  crossbar's cluster pointer), whose choice the specification leaves free.
+- `make signoff` has not run from a clean checkout in one go. The slice's
+  database comes from the committed stages, but was reached in steps, and
+  the scan stitching script has changed since (for the top), so make would
+  rebuild the slice from global placement.
+- The final revision has not started.
 
 ## Layout of the repository
 
@@ -105,12 +111,20 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the lint, the document build, `signoff run --only
-lock,design,bench,mutants` on the top and `--only lock,design,bench` on the
-slice, the slice flow through global and detailed placement with its stage
-checks, our floorplan and scan check, and `signoff run --early` on the placed
-slice and on the top's netlist. Other targets: `make slice-place`,
-`make top-synth`, `make model` (Murphi models, outside CI).
+It runs the lint, the document build, the four-state reset check, `signoff
+run --only lock,design,bench,coverage,mutants` on the top and `--only
+lock,design,bench,coverage` on the slice, the slice flow through global and
+detailed placement with its stage checks, our floorplan and scan check, and
+`signoff run --early` on the placed slice and on the top's netlist.
+
+`make signoff` builds both levels to GDS, runs the sign-off command on the
+slice and then the top, and our own checks: the four-state reset check, the
+scan shift through every chain (`make scan-slice scan-top`), flat timing
+across the hierarchy at SS and FF (`make flat-timing`) and the level targets
+(`make levels-check`: utilization, channels, Vt mix). It takes several hours.
+Other targets: `make slice-place`, `make top-synth`, `make slice-views`,
+`make bumps` (the top's supply bumps for the sign-off, after a floorplan
+change), `make model` (Murphi models, outside CI).
 
 `build/` may be a link to a folder elsewhere; every stage reruns when the
 content of its inputs changes.
