@@ -73,3 +73,10 @@ set_input_delay {*}$fabric -min 0 $fabric_inputs
 set fabric_outputs [get_ports -filter "direction == output" ahb_*]
 set_output_delay {*}$fabric -max 1100 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
+
+# Resets
+# rst_n and hresetn stay asynchronous pins in shift. As in functional mode
+# each is bounded to one core period from the pin, clock latency aside, and
+# has no hold check.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n hresetn}]    ;# asynchronous pins
+set_false_path -hold -from [get_ports {rst_n hresetn}]    ;# asynchronous pins

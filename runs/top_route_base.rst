@@ -166,10 +166,13 @@ routing, coverage, bench, RTL, gate simulation, mutants and goals, and failed:
 Check          Finding
 =============  =========================================================================
 structure      ``ahb_hresp`` constant and 30 unread AHB-Lite inputs, now under [[allow]]
-crossings      207 crossings with no [[crossing]] entry, now listed
+               (passes in a run of structure and crossings alone)
+crossings      207 crossings with no [[crossing]] entry, now listed as synchronizers,
+               resets and qualified data (passes in the same run)
 slack          setup -29.0 ps at ``cmpl_ready[3]`` from the core reset register; hold
                -18.5 ps at FF on ``cmpl_slice[4]`` (59 endpoints), -69.3 ps in shift on
-               ``rst_n`` into its synchronizer
+               ``rst_n`` into its synchronizer (the shift SDC lacked the reset
+               pins' exceptions; with them shift misses as functional mode)
 electrical     26 pins over the slew limit, worst 383 ps
 parasitics     318 clock nets read as partly annotated
 power, ir      stopped: a post-tree buffer's escaped name was not found in the SPEF
