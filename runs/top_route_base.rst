@@ -177,7 +177,8 @@ electrical     26 pins over the slew limit, worst 383 ps
 parasitics     318 clock nets read as partly annotated
 power, ir      stopped: a post-tree buffer's escaped name was not found in the SPEF
 drc            37,742 V6 spacing markers in the top grid's M2 to M7 via stacks
-levels         no slice run found for the slice GDS (slice run 6 was still running)
+levels         no slice run found for the slice GDS (slice run 6 was still running);
+               passes in a run of that check alone after slice run 6
 record         no top row in ``runs/signoff.csv``
 =============  =========================================================================
 

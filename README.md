@@ -32,7 +32,8 @@ The base revision has been through the whole flow at both levels once.
   ECO at the top, the power and parasitics misses for plain names on the
   post-tree buffers (fixed in the flow, not rebuilt), and the DRC markers for
   a via pitch in the top grid. The AHB-Lite allowances and the clock
-  crossings, listed since, pass in a run of those two checks alone.
+  crossings, listed since, pass in a run of those two checks alone, and the
+  levels check passes once the slice's own run has finished.
 - **RTL freeze.** The RTL is frozen at commit e4126c5; `rtl/` has not changed
   since. None of the runs above called for an RTL change. From here on an RTL
   change needs a reason from a report, a review or a failing test, written in
