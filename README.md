@@ -60,8 +60,9 @@ The base revision has been through the whole flow at both levels once.
 | Mutants | 85% of all, 70% of control | slice 28 of 30 and 18 of 20; top 30 of 30 and 19 of 20 | mutant runs of the bench of ea8ff4c |
 | Coverage | 90% of lines and branches | 100% and 100% | slice run 6 |
 
-The CI steps of `make ci` passed on a fresh clone of commit 10a6b77 with an
-empty home folder (9 of 9 steps, 28 minutes).
+The CI steps of `make ci` passed on a fresh clone of commit 2f8c9f2 with an
+empty home folder (9 of 9 steps, 29 minutes); the later commits change the
+top's shift SDC, which a run of the constraint checks passed, and documents.
 
 Open items:
 
