@@ -26,12 +26,14 @@ orfs_run = $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/$(2) RUN_LOG_NAME_STE
 # hash differs, so make sees a change of content as a change of date. The
 # parasitics setting serves every stage. A section of config.mk starts at a
 # comment line in capitals alone, so that ordinary comments stay inside it.
+# The new hash is written to a file named after the shell's process, since two
+# makes that share a build folder removed each other's file.
 FLOW_COMMON := $(FLOW_DIR)/scripts/wire_rc.tcl
 config_sections = awk '/^\# [A-Z][A-Z ]*$$/ { section = $$0 } section == "" || section ~ /^\# ($(2))$$/' $(1)
 stamp = set -o pipefail && mkdir -p $(dir $@) && \
   { echo '$(FLOW_CORES) $(FLOW_DONT_USE)' && $(call config_sections,$(1),$(2)) && \
-    for file in $(FLOW_COMMON) $(3); do echo "$${file\#\#*/}" && cat "$$file" || exit 1; done; } | sha256sum > $@.new && \
-  { cmp -s $@.new $@ && rm $@.new || { mv $@.new $@ && echo "$(notdir $(basename $@)): inputs changed"; }; }
+    for file in $(FLOW_COMMON) $(3); do echo "$${file\#\#*/}" && cat "$$file" || exit 1; done; } | sha256sum > $@.$$$$.new && \
+  { cmp -s $@.$$$$.new $@ && rm $@.$$$$.new || { mv $@.$$$$.new $@ && echo "$(notdir $(basename $@)): inputs changed"; }; }
 
 .PHONY: flow-always
 flow-always:

@@ -84,20 +84,22 @@ repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 15 -verbose
 
 # LEGALIZATION
-# Only new and resized cells move. Every other cell is locked in place.
+# Only new and resized cells move. Every other cell is locked in place, and
+# only those cells are released afterwards: a hardened block that was already
+# locked stays so, or the placement check reads it as a movable cell.
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] } {
     if { [$inst getPlacementStatus] == "PLACED" } {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "LOCKED" && [dict exists $before [$inst getName]] } {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 

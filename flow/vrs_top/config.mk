@@ -101,3 +101,8 @@ export PRE_FINAL_REPORT_TCL = $(VRS_FLOW)/vrs_top/mesh_resistance.tcl
 
 # The slices' layout comes from the slice's own GDS.
 export ADDITIONAL_GDS = $(VRS_ROOT)/build/vrs_slice/$(FLOW_VARIANT)/results/6_final.gds
+
+# ECO
+# The last repairs run on the routed database, with extracted parasitics at
+# both corners, before the fill.
+export PRE_FILLCELL_TCL = $(VRS_FLOW)/scripts/routed_eco.tcl

@@ -16,7 +16,10 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.6 -pitch 10.8 -offset
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 20.0 -offset 6.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 20.0 -offset 6.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+
+# The stock cuts of the M2 to M7 stack stand 34 nm apart on V6, under the deck's
+# 45 nm spacing, so they are spread to a pitch of 80 nm.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 
 # The stock via arrays between M8 and M9 break the rule deck's spacing.
