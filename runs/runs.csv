@@ -8,3 +8,4 @@ slice_route_base_3,vrs_slice,base,6_final sign-off runs 3 to 6 (ECO round 3),1.6
 top_route_base_A,vrs_top,base,4_cts (stock tree),-558.7,not recorded,-134.1,not recorded,228,not routed,not recorded,not recorded,top_route_base.rst
 top_route_base_D,vrs_top,base,5_1_grt stopped,-338.8,-370.4,15.0,not recorded,625 after 5 rounds,not routed,not recorded,not recorded,top_route_base.rst
 top_route_base_E,vrs_top,base,6_final sign-off run 1,-29.0,-29.0,-69.3,not recorded,0,37742 V6.S.1-2-3,4727.5,18.3,top_route_base.rst
+slice_scan_order_trial,vrs_slice,base,5_1_grt (detailed route stopped),14.8,0,15.0,not recorded,0,not routed,4539.3,49.0,slice_route_base.rst

@@ -115,3 +115,39 @@ survivors in reference tracking and the two in control need better bench
 cases, listed in the README.
 
 The routed slice is ``runs/vrs_slice_routed.png``.
+
+Trial: scan order by clock gate
+-------------------------------
+
+The slice misses its utilization target by 1.3 points, and most of the growth
+after placement is hold buffers on shift paths: 5,283 after the tree and 576
+more in the routed ECO. The chains are stitched by location, so a chain steps
+between clock branches of different gates at almost every register, the case
+that cost the top 12,179 hold buffers before its chains were ordered by gate.
+We ran the slice once with ``VRS_SCAN_ORDER=gate`` (the top's order) from the
+floorplan of sign-off run 6 through global routing, in a build folder of its
+own at four threads, with every other setting unchanged::
+
+  [INFO FLW-0964] Scan chain 0 (clk): 1178 registers.
+  [INFO RSZ-0032] Inserted 3201 hold buffers.
+  worst slack max 16.1
+  worst slack min 15.0
+
+===========================  ==================  ==================
+Slice, base revision         by location (run 6) by gate (trial)
+===========================  ==================  ==================
+Hold buffers after the tree  5,283               3,201
+Cell area after the tree     4,681.6 um2         4,531.6 um2
+Cell area at global route    not kept            4,539.3 um2
+Global route overflow        0                   0
+Setup, hold after the tree   +18.2 ps, +15.0 ps  +16.1 ps, +15.0 ps
+===========================  ==================  ==================
+
+Cell area counts logic, buffers and the clock tree, with taps and fill aside,
+measured on the databases by the same query. With the ECO growth of run 6
+(about 73 um2) the trial would route at about 4,610 um2, 49.8% of the
+9,260.8 um2 of core less macros. Its detailed routing was stopped a quarter
+of an hour in, since with the top's detailed routing beside it the machine
+ran out of memory and the top's run was killed. The trial is not routed, not
+signed off and not in the flow: adopting it means a new slice sign-off, new
+slice views and a new top.
