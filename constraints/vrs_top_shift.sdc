@@ -21,6 +21,13 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]    ;# no commo
 set_case_analysis 1 [get_ports scan_en]      ;# scan flops shift
 set_case_analysis 1 [get_ports test_mode]    ;# reset pins bypass the synchronizers
 
+# With test_mode the reset pins drive the registers' synchronous resets
+# directly, so a reset pin that moved during shift would be a data input to
+# every register. The tester holds both deasserted while it shifts, as the
+# scan shift simulation does.
+set_case_analysis 1 [get_ports rst_n]        ;# reset held off
+set_case_analysis 1 [get_ports hresetn]      ;# reset held off
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -59,8 +66,7 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[35]}]
 
 # Functional interfaces
 # They keep their functional budgets, since in shift they still reach the
-# register file pins and the clock gate enables. The resets drive the logic
-# directly through the test_mode bypass.
+# register file pins and the clock gate enables.
 set core_inputs [get_ports -filter "direction == input" {rst_n scan_en test_mode fetch_* disp_* cmpl_* prim_*}]
 set_input_delay {*}$core -max 625 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
@@ -73,10 +79,3 @@ set_input_delay {*}$fabric -min 0 $fabric_inputs
 set fabric_outputs [get_ports -filter "direction == output" ahb_*]
 set_output_delay {*}$fabric -max 1100 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
-
-# Resets
-# rst_n and hresetn stay asynchronous pins in shift. As in functional mode
-# each is bounded to one core period from the pin, clock latency aside, and
-# has no hold check.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n hresetn}]    ;# asynchronous pins
-set_false_path -hold -from [get_ports {rst_n hresetn}]    ;# asynchronous pins
