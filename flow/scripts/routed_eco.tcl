@@ -79,9 +79,14 @@ foreach port [$block getBTerms] {
 # Every signal net is routed again below, so slew and hold keep a margin for
 # the change of wiring. A margin of 5 ps left eight register file inputs up
 # to 1.7 ps short of hold, and the scan enable tree 5% over the slew limit.
-repair_design -slew_margin 15 -cap_margin 15 -verbose
-repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 15 -verbose
+# A level can widen the margins. Hold buffers keep the setup margin too, or
+# one on an input port can take the setup slack of a clock gate enable that
+# shares the port.
+set slew_margin [expr { [info exists ::env(VRS_ECO_SLEW_MARGIN)] ? $::env(VRS_ECO_SLEW_MARGIN) : 15 }]
+set setup_margin [expr { [info exists ::env(VRS_ECO_SETUP_MARGIN)] ? $::env(VRS_ECO_SETUP_MARGIN) : 5 }]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 15 -setup_margin $setup_margin -verbose
 
 # LEGALIZATION
 # Only new and resized cells move. Every other cell is locked in place, and

@@ -106,3 +106,10 @@ export ADDITIONAL_GDS = $(VRS_ROOT)/build/vrs_slice/$(FLOW_VARIANT)/results/6_fi
 # The last repairs run on the routed database, with extracted parasitics at
 # both corners, before the fill.
 export PRE_FILLCELL_TCL = $(VRS_FLOW)/scripts/routed_eco.tcl
+
+# With the slice's margins the rerouted top kept one fetch bus buffer at
+# 329 ps against the 320 ps slew limit, and the enables of two dispatch clock
+# gates 34.3 ps short of setup behind a hold buffer on disp_ready[3] (top
+# sign-off run 2).
+export VRS_ECO_SLEW_MARGIN = 30
+export VRS_ECO_SETUP_MARGIN = 20
