@@ -133,15 +133,15 @@ own at four threads, with every other setting unchanged::
   worst slack max 16.1
   worst slack min 15.0
 
-===========================  ==================  ==================
-Slice, base revision         by location (run 6) by gate (trial)
-===========================  ==================  ==================
-Hold buffers after the tree  5,283               3,201
-Cell area after the tree     4,681.6 um2         4,531.6 um2
-Cell area at global route    not kept            4,539.3 um2
-Global route overflow        0                   0
-Setup, hold after the tree   +18.2 ps, +15.0 ps  +16.1 ps, +15.0 ps
-===========================  ==================  ==================
+===========================  ===================  ==================
+Slice, base revision         By location (run 6)  By gate (trial)
+===========================  ===================  ==================
+Hold buffers after the tree  5,283                3,201
+Cell area after the tree     4,681.6 um2          4,531.6 um2
+Cell area at global route    not kept             4,539.3 um2
+Global route overflow        0                    0
+Setup, hold after the tree   +18.2 ps, +15.0 ps   +16.1 ps, +15.0 ps
+===========================  ===================  ==================
 
 Cell area counts logic, buffers and the clock tree, with taps and fill aside,
 measured on the databases by the same query. With the ECO growth of run 6

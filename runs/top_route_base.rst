@@ -211,3 +211,118 @@ utilization 18.3%, SLVT 10.7% in the slice, 6.1% in the top and 10.2% over
 the chip, and channels of 5.98 to 6.03 um and 4.05 to 4.12 um.
 ``make scan-slice`` and ``make scan-top`` shifted 2,390 and 4,384 bits
 through every chain of the final netlists with no error.
+
+Run F: grid via pitch, plain buffer names and the routed ECO
+------------------------------------------------------------
+
+The top was built again from the floorplan with three changes: the M2 to M7
+stacks of the top grid take ``-cut_pitch {0.08 0.08}``, which spreads their V6
+cuts to 48 nm (the deck wants 45), the post-tree buffers have plain names,
+and the routed ECO (``flow/scripts/routed_eco.tcl``) runs at the top before
+its fill. The ECO script now releases only the cells that it locked, so the
+slices stay locked and the placement check passes. Placement and the tree
+repeated run E closely::
+
+  [INFO RSZ-0032] Inserted 7510 hold buffers.
+  worst slack max 20.1
+  worst slack min 15.0
+  Total          5625257       1060242           18.85%             0 /  0 /  0
+
+The first detailed route was killed by the kernel after 37 minutes (peak
+38 GB), because a slice trial routed beside it and the two ran out of memory.
+Run alone, it took 46 minutes and up to 38.5 GB, from 16,228 markers to none.
+The ECO then read its own extraction at both corners::
+
+  worst slack max -22.1
+  worst slack min -5.8
+  [INFO RSZ-0034] Found 78 slew violations.
+  [INFO RSZ-0094] Found 1 endpoints with setup violations.
+  [INFO RSZ-0046] Found 503 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 588 hold buffers.
+  [INFO FLW-1041] ECO: 31220 nets routed again.
+
+and its detailed route took another 47 minutes (31 GB) to no markers. The
+flow's final report, with both corners loaded, gave setup -47.2 ps on
+``disp_ready[3]`` into a clock gate enable. The routed top has 31,267 cells
+(4,798.9 um2, 8,098 of them hold buffers).
+
+Sign-off run 2
+--------------
+
+``signoff run signoff/vrs_top.toml`` in full, eight threads, on the database
+of run F (flow of commit d114c4b, slice views of slice sign-off run 6). The
+pitch, the names and the ECO cleared the parasitics, power and hold misses of
+run 1, and hold now passes at FF in both modes. It failed:
+
+=============  =========================================================================
+Check          Finding
+=============  =========================================================================
+slack          setup -34.3 ps at SS on ``disp_ready[3]`` into the enables of the clock
+               gates of cluster 3's skid and output registers (2 endpoints); in shift,
+               -1,011.8 ps from ``rst_n`` through the test-mode reset bypass to 895
+               registers, against the one-period bound of the reset pins
+electrical     ``place9852/Y`` 329.3 ps against the 320 ps slew limit (a fetch bus
+               buffer that drives four slices)
+clocks         port register skew 64.3 ps against 62.5 ps (34 of 1,111 port
+               registers, earliest ``u_prim.g_channel[7].port_slot_q[9]``); clock
+               pin slew 130.9 ps at TT against 60 ps on 5 pins
+ir             3.98% on VDD and 3.48% on VSS against the 1.2% share, at the slices'
+               supply nodes
+parasitics,    pass; each failed only on its pending row, which is now removed
+power
+=============  =========================================================================
+
+The setup miss comes from the ECO's hold repair, which put ``hold19729`` on
+the port net of ``disp_ready[3]`` after the setup repair and ate the slack of
+two clock gate enables that share the port (the gates are clocked 228 ps
+before the port registers). The ECO now gives the hold repair the same setup
+margin as the setup repair, and the top widens both margins (20 ps setup,
+30% slew); not yet run. The five slow clock pins share one leaf net,
+``clknet_leaf_45_clk_regs``, whose buffer sits at x = 522.7 um while one of
+its flops (``u_cmpl.g_slice[7].mask_q[15]``) was placed at x = 404.2 um, so
+the leaf has 157 um of wire. The tree builder made that cluster; the fix is to
+hang such far sinks on the nearest sibling leaf, not yet written.
+
+The shift miss is a constraint fault. In shift ``test_mode`` routes both
+resets straight to the registers, and the shift SDC bounded them by the
+one-period ``set_max_delay`` of the asynchronous pins. The scan shift
+simulation holds both resets deasserted, as a tester does, so the shift SDC
+now sets them by case analysis and drops the two reset exceptions.
+
+The IR figure counts each slice's 26 mW drawn at its supply pins. The
+current file shows each slice's current entering single M6 nodes at the
+middle of its pin straps (about 4 mA in one M6 segment beside the nearest M7
+strap), while the top's own cells see at most 0.5% (0.6963 V). How much of
+the figure is the top's grid and how much the lateral flow in the slice's own
+M6 pins is not yet separated; denser M7 over the slices is the first change
+to try.
+
+
+=========================  ======================  ======================
+Top sign-off run           1 (run E, no ECO)       2 (run F, routed ECO)
+=========================  ======================  ======================
+Setup, SS, func            -29.0 ps                -34.3 ps (2 ends)
+Hold, FF, func             -18.5 ps (59 ends)      +5.7 ps
+Shift                      hold -69.3 ps           setup -1,011.8 ps (SDC)
+Slew misses                26 pins, worst 383 ps   1 pin, 329.3 ps
+Clock checks               pass                    skew 64.3 ps, 5 pins slew
+Parasitics                 318 partial nets        pass
+Power, workload            stopped                 216.2 mW (8.24 mW own)
+Static IR drop             not measured            3.98% VDD, 3.48% VSS
+DRC                        37,742 V6 markers       pass
+LVS, equivalence, bench    pass                    pass
+=========================  ======================  ======================
+
+A run of the constraint and slack checks alone on the run F database, with
+the corrected shift SDC, passed shift at every corner and left the
+functional setup miss as the only slack item.
+
+``make flat-timing`` on the exports of sign-off run 2 (318,907 leaf cells)
+gave setup -50.0 ps at SS on the two top endpoints behind ``disp_ready[3]``
+and +1.6 ps in every slice, and hold -3.0 ps at FF on one path from
+``u_prim.slice_credit[4]`` into ``u_slice4/u_prim_queue.credit_return_q``,
+with +8.0 ps elsewhere in the top and +9.4 ps in the slices. At SS the top's
+registers have a mean clock arrival of 848.2 ps and the slices' registers
+868.2 ps. ``make levels-check`` passed (top utilization 18.6%, SLVT 5.8% in
+the top), and ``make scan-top`` shifted all 36 chains (44,297 scan flops,
+longest 2,176) with no error.
