@@ -20,6 +20,67 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# CLOCK LEAVES
+# The tree builder can put a register in a leaf whose buffer stands far
+# away (over 100 um at the top), which breaks the clock pin slew limit. Such a
+# register moves to the nearest leaf buffer on the same parent net, which
+# has the same depth and gating.
+set moved 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver == "" || ![string match BUF* [[$driver getMaster] getName]] } {
+    continue
+  }
+  set parent [[$driver findITerm A] getNet]
+  if { $parent == "NULL" } {
+    continue
+  }
+  set origin [$driver getLocation]
+  foreach iterm [$net getITerms] {
+    set sink [$iterm getInst]
+    if { [$iterm isOutputSignal] || ![[$sink getMaster] isSequential] } {
+      continue
+    }
+    set location [$sink getLocation]
+    set distance [expr { abs([lindex $location 0] - [lindex $origin 0]) + abs([lindex $location 1] - [lindex $origin 1]) }]
+    if { $distance < 50000 } {
+      continue
+    }
+    set best ""
+    set best_distance $distance
+    foreach sibling_pin [$parent getITerms] {
+      set sibling [$sibling_pin getInst]
+      if { $sibling == $driver || ![$sibling_pin isInputSignal] || ![string match BUF* [[$sibling getMaster] getName]] } {
+        continue
+      }
+      set sibling_location [$sibling getLocation]
+      set sibling_distance [expr { abs([lindex $location 0] - [lindex $sibling_location 0]) + abs([lindex $location 1] - [lindex $sibling_location 1]) }]
+      if { $sibling_distance < $best_distance / 2 } {
+        set best $sibling
+        set best_distance $sibling_distance
+      }
+    }
+    if { $best == "" } {
+      continue
+    }
+    set target [[$best findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $target
+    incr moved
+    utl::info FLW 1043 [format "%s/%s: from %s (%.1f um) to %s (%.1f um)." [$sink getName] [[$iterm getMTerm] getName] \
+      [$driver getName] [expr { $distance / 1000.0 }] [$best getName] [expr { $best_distance / 1000.0 }]]
+  }
+}
+utl::info FLW 1044 "Clock leaves: $moved registers moved to a nearer leaf."
+
 # MACRO CLOCK GATES
 # A register file clock pin loads its gate with 25 fF, more than an ICGx1 can
 # drive within the slew limit. Each gate that clocks a register file takes the
