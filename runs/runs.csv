@@ -11,3 +11,4 @@ top_route_base_E,vrs_top,base,6_final sign-off run 1,-29.0,-29.0,-69.3,not recor
 slice_scan_order_trial,vrs_slice,base,5_1_grt (detailed route stopped),14.8,0,15.0,not recorded,0,not routed,4539.3,49.0,slice_route_base.rst
 top_route_base_F1,vrs_top,base,5_2_route killed (out of memory beside a slice trial),20.1,0,15.0,not recorded,0,not routed,not recorded,not recorded,top_route_base.rst
 top_route_base_F,vrs_top,base,6_final sign-off run 2 (routed ECO),-34.3,-38.7,5.7,not recorded,0,0,4798.9,18.6,top_route_base.rst
+top_route_base_G,vrs_top,base,6_final (ECO with wider margins; slack electrical clocks only),-18.1,-18.3,3.5,not recorded,0,not checked,not recorded,not recorded,top_route_base.rst

@@ -351,3 +351,39 @@ shift  SS      +851.9 ps    0           +22.1 ps
 shift  TT      +983.1 ps    0           +18.9 ps
 shift  FF      +1,054.3 ps  0           +5.7 ps
 =====  ======  ===========  ==========  ===========
+
+Run G: the ECO again with wider margins
+---------------------------------------
+
+The ECO stage ran again on the routed database of run F with the committed
+changes of commits 23571f8 and eb5a606: hold repair under the setup margin,
+20 ps of setup margin and 30% of slew margin at the top, and registers far
+from their clock leaf moved to a nearer sibling leaf::
+
+  [INFO FLW-1043] u_cmpl.g_slice\[7\].mask_q\[15\]$_SDFF_PN0_/CLK: from clkbuf_leaf_45_clk_regs (128.2 um) to clkbuf_leaf_44_clk_regs (12.6 um).
+  [INFO FLW-1044] Clock leaves: 7 registers moved to a nearer leaf.
+  [INFO RSZ-0034] Found 216 slew violations.
+  [INFO RSZ-0032] Inserted 592 hold buffers.
+
+Its detailed route again ended with no markers. Only the slack, electrical
+and clocks checks were run on it (``--only``, 6 minutes); DRC, LVS, IR and
+the rest were not run on run G.
+
+=====================  =========================  =========================
+Check                  Run F (sign-off run 3)     Run G (three checks)
+=====================  =========================  =========================
+Setup, SS, func        -34.3 ps, 2 endpoints      -18.1 ps, 2 endpoints
+Hold, FF               +5.7 ps                    +3.5 ps
+Slew                   1 pin, 329.3 ps            pass
+Clock pin slew, TT     130.9 ps on 5 pins         pass
+Port register skew     64.3 ps (34 registers)     66.1 ps (54 registers)
+=====================  =========================  =========================
+
+The worst setup path is still ``disp_ready[3]`` into the enable of cluster
+3's skid clock gate, which is clocked about 228 ps ahead of the port
+registers that the input budget counts from; the second endpoint is
+``cmpl_ready[1]`` from the core reset register, 0.2 ps short. Repair alone
+did not close the first in two rounds; the gate's clock or the enable's logic
+needs restructuring in the tree or the RTL. The port register skew comes from the
+east primitive channels' registers, whose branch reaches them 66 ps before
+the mean.
