@@ -614,6 +614,10 @@ Clocks
   within 45 ps of their mean before routing, against the limit of 5% of the
   period (62.5 ps). Both are measured on the routed top by the top's own
   clock report.
+- A register more than 40 um from its leaf buffer gets a leaf buffer of the
+  same size beside it, on the leaf's own input net. The tree builder had hung
+  the core reset synchronizer on a buffer 97 um away (71.6 ps of clock slew at
+  TT against 60 ps, top run H).
 - Inside a slice each macro clock pin is driven by its own gate, and the gates
   hang on the register tree, so the macros are clocked with the flops that
   launch their addresses and data.
@@ -877,6 +881,12 @@ Pins
   the edge in front of the tag banks, dispatch pins the west end in front of
   the index queue and primitive pins the east end in front of the primitive
   queue. The clock pin is at the middle of the edge.
+- Each cluster's dispatch output and skid registers (120 a cluster) are set
+  in a block 30 um wide at the spine's edge where the cluster's channel meets
+  it, before global placement, which places the rest around them. They are
+  port registers, and ``disp_ready`` reaches their data input within the
+  cycle. Left to the placer, cluster 3's stood 100 um west of its pins (the
+  first placement of top run I).
 
 M6 reservation
 --------------

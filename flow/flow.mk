@@ -12,8 +12,21 @@ FLOW_CORES := 8
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_REV := $(if $(REV),$(REV),base)
 level_dir = $(FLOW_BUILD)/$(1)/$(FLOW_REV)
+
+# FINAL REVISION
+# The final revision builds the patched copy of the sources (eco/eco.mk) in
+# the base's floorplan. Each level reads its final.mk, which includes its
+# config.mk, and the floorplan hooks in flow/final read the base's routed
+# database, so both join the stamps. For the base revision the lists below
+# are empty and the sources are the checkout's.
+FLOW_FINAL := $(filter final,$(FLOW_REV))
+FLOW_SOURCES := $(if $(FLOW_FINAL),$(FLOW_BUILD)/final,$(PROJECT_DIR))
+FLOW_LEVEL_CONFIG := $(if $(FLOW_FINAL),final.mk,config.mk)
+level_config = $(strip $(FLOW_DIR)/$(1)/config.mk $(if $(FLOW_FINAL),$(FLOW_DIR)/$(1)/final.mk))
+level_frozen = $(if $(FLOW_FINAL),$(sort $(wildcard $(FLOW_DIR)/final/*.tcl)) $(FLOW_BUILD)/$(1)/base/results/6_final.odb)
+
 orfs = mkdir -p $(level_dir) && cd $(level_dir) && TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk WORK_HOME=$(level_dir) FLOW_VARIANT=$(FLOW_REV) \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/$(FLOW_LEVEL_CONFIG) WORK_HOME=$(level_dir) FLOW_VARIANT=$(FLOW_REV) \
   RESULTS_DIR=$(level_dir)/results LOG_DIR=$(level_dir)/logs REPORTS_DIR=$(level_dir)/reports \
   OBJECTS_DIR=$(level_dir)/objects NUM_CORES=$(FLOW_CORES) 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 orfs_run = $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(2)))_$(basename $(3)) \
@@ -41,7 +54,7 @@ flow-always:
 # SLICE
 SLICE_BUILD := $(call level_dir,vrs_slice)
 SLICE_RESULTS := $(SLICE_BUILD)/results
-SLICE_CONFIG := $(FLOW_DIR)/vrs_slice/config.mk
+SLICE_CONFIG := $(call level_config,vrs_slice)
 SLICE_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
   $(PROJECT_DIR)/designs/vrs_slice.json)
 
@@ -55,8 +68,8 @@ slice-check: $(SLICE_BUILD)/checks/floorplan.ok
 slice-image: $(FLOW_BUILD)/flow/vrs_slice_placed.png
 slice-ci: slice-global-place
 
-$(SLICE_BUILD)/stamps/synth.hash: flow-always
-	@$(call stamp,$(SLICE_CONFIG),LIBRARIES|SYNTHESIS,$(addprefix $(PROJECT_DIR)/,$(SLICE_RTL)) \
+$(SLICE_BUILD)/stamps/synth.hash: flow-always $(if $(FLOW_FINAL),final-sources)
+	@$(call stamp,$(SLICE_CONFIG),LIBRARIES|SYNTHESIS,$(addprefix $(FLOW_SOURCES)/,$(SLICE_RTL)) \
 	  $(PROJECT_DIR)/designs/vrs_slice.json $(PROJECT_DIR)/constraints/vrs_slice.sdc \
 	  $(FLOW_DIR)/scripts/synth.tcl $(FLOW_DIR)/scripts/sync_reset_enable_map.v \
 	  $(FLOW_DIR)/scripts/clock_gate_scan_enable.tcl)
@@ -67,7 +80,7 @@ $(SLICE_RESULTS)/1_synth.odb: $(SLICE_BUILD)/stamps/synth.hash
 
 $(SLICE_BUILD)/stamps/floorplan.hash: $(SLICE_RESULTS)/1_synth.odb flow-always
 	@$(call stamp,$(SLICE_CONFIG),LIBRARIES|FLOORPLAN,$(SLICE_RESULTS)/1_synth.odb $(SLICE_RESULTS)/1_synth.sdc \
-	  $(FLOW_DIR)/scripts/scan_swap.tcl $(sort $(wildcard $(FLOW_DIR)/vrs_slice/*.tcl)))
+	  $(FLOW_DIR)/scripts/scan_swap.tcl $(strip $(sort $(wildcard $(FLOW_DIR)/vrs_slice/*.tcl)) $(call level_frozen,vrs_slice)))
 
 $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_BUILD)/stamps/floorplan.hash
 	$(call orfs,vrs_slice) do-floorplan
@@ -205,7 +218,7 @@ endif
 # models. The top's own cells are placed in the spine between the two rows.
 TOP_BUILD := $(call level_dir,vrs_top)
 TOP_RESULTS := $(TOP_BUILD)/results
-TOP_CONFIG := $(FLOW_DIR)/vrs_top/config.mk
+TOP_CONFIG := $(call level_config,vrs_top)
 TOP_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
   $(PROJECT_DIR)/designs/vrs_top.json)
 
@@ -219,8 +232,8 @@ top-image: $(FLOW_BUILD)/flow/vrs_top_placed.png
 top-congestion: $(TOP_BUILD)/reports/congestion.txt
 top-ci: top-global-place
 
-$(TOP_BUILD)/stamps/synth.hash: $(SLICE_VIEW_FILES) flow-always
-	@$(call stamp,$(TOP_CONFIG),LIBRARIES|SYNTHESIS,$(addprefix $(PROJECT_DIR)/,$(TOP_RTL)) \
+$(TOP_BUILD)/stamps/synth.hash: $(SLICE_VIEW_FILES) flow-always $(if $(FLOW_FINAL),final-sources)
+	@$(call stamp,$(TOP_CONFIG),LIBRARIES|SYNTHESIS,$(addprefix $(FLOW_SOURCES)/,$(TOP_RTL)) \
 	  $(PROJECT_DIR)/designs/vrs_top.json $(PROJECT_DIR)/constraints/vrs_top.sdc $(SLICE_VIEW_FILES) \
 	  $(FLOW_DIR)/scripts/synth.tcl $(FLOW_DIR)/scripts/sync_reset_enable_map.v $(FLOW_DIR)/vrs_top/canonicalize.tcl \
 	  $(FLOW_DIR)/scripts/clock_gate_scan_enable.tcl)
@@ -231,7 +244,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_BUILD)/stamps/synth.hash
 
 $(TOP_BUILD)/stamps/floorplan.hash: $(TOP_RESULTS)/1_synth.odb flow-always
 	@$(call stamp,$(TOP_CONFIG),LIBRARIES|FLOORPLAN,$(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc \
-	  $(FLOW_DIR)/scripts/scan_swap.tcl $(filter-out %/mesh_resistance.tcl %/long_wires.tcl,$(sort $(wildcard $(FLOW_DIR)/vrs_top/*.tcl))))
+	  $(FLOW_DIR)/scripts/scan_swap.tcl $(strip $(filter-out %/mesh_resistance.tcl %/long_wires.tcl %/after_clock_tree.tcl %/port_registers.tcl,$(sort $(wildcard $(FLOW_DIR)/vrs_top/*.tcl))) $(call level_frozen,vrs_top)))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan.hash
 	$(call orfs,vrs_top) do-floorplan
@@ -239,7 +252,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan.hash
 $(TOP_BUILD)/stamps/global_place.hash: $(TOP_RESULTS)/2_floorplan.odb flow-always
 	@$(call stamp,$(TOP_CONFIG),LIBRARIES|PLACEMENT,$(TOP_RESULTS)/2_floorplan.odb \
 	  $(TOP_RESULTS)/2_floorplan.sdc $(FLOW_DIR)/scripts/after_global_place.tcl \
-	  $(FLOW_DIR)/scripts/scan_stitch.tcl)
+	  $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/vrs_top/port_registers.tcl)
 
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_BUILD)/stamps/global_place.hash
 	$(call orfs,vrs_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

@@ -100,6 +100,78 @@ while { $removed } {
 estimate_parasitics -placement
 utl::info FLW 1057 "Trunk of $stage stages to the slices, $idle idle tree buffers taken out."
 
+# DISTANT LEAF SINKS
+# The tree builder can give a leaf buffer a register that stands far from it.
+# In run H the core reset synchronizer hung on a leaf buffer 97 um away, and
+# its clock pin slew was 71.6 ps at TT against 60 ps. Sinks more than
+# VRS_LEAF_REACH from their leaf buffer get a buffer of the same size beside
+# them, fed from the leaf's own input, so that they keep the leaf's depth.
+set reach [expr { round($::env(VRS_LEAF_REACH) * [$block getDbUnitsPerMicron]) }]
+set distant_groups 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver == "" || ![string match BUF* [[$driver getMaster] getName]] } {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set distant {}
+  foreach iterm [$net getITerms] {
+    set sink [$iterm getInst]
+    if { [$iterm isOutputSignal] || [[$sink getMaster] isBlock] || [string match BUF* [[$sink getMaster] getName]] } {
+      continue
+    }
+    lassign [$sink getLocation] x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) > $reach } {
+      lappend distant [list $iterm $x $y]
+    }
+  }
+  while { [llength $distant] } {
+    lassign [lindex $distant 0] first first_x first_y
+    set group {}
+    set rest {}
+    foreach sink $distant {
+      lassign $sink iterm x y
+      if { abs($x - $first_x) + abs($y - $first_y) <= $reach / 2 } {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set distant $rest
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    incr distant_groups
+    set buffer [odb::dbInst_create $block [$driver getMaster] clock_near_$distant_groups]
+    $buffer setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "clock_near_${distant_groups}_[$net getName]"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $output
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    utl::info FLW 1062 [format "%s: %d sinks over %.0f um away, new leaf buffer %s." [$net getName] \
+      [llength $group] $::env(VRS_LEAF_REACH) [$buffer getName]]
+  }
+}
+global_connect
+estimate_parasitics -placement
+
 # BALANCE TARGET
 # Every register group of the top, each gate's and the ungated tree's, and
 # the registers inside each slice (its pin plus the middle of its model's
@@ -304,14 +376,21 @@ foreach net [$block getNets] {
 # neighbouring registers of different branches need hold buffers. The default
 # limit of 20% new buffers stopped the first tree's repair (RSZ-0060).
 # The slice's timing models carry its clock tree (156 to 200 ps at FF) inside
-# their hold arcs, where the top's 5% derate does not reach, so repair keeps
-# VRS_SLICE_INPUT_HOLD_MARGIN more hold at every slice input. The margin is a
-# minimum delay that is taken off again, so the written SDC never holds it.
-set slice_inputs [get_pins -of_objects [get_cells -filter "ref_name == vrs_slice" *] \
-  -filter "direction == input && name != clk"]
+# their arcs, where the top's 5% derate does not reach, so repair keeps
+# VRS_SLICE_INPUT_HOLD_MARGIN more hold at every slice input, and
+# VRS_SLICE_OUTPUT_HOLD_MARGIN at every output. The margins are minimum delays
+# that are taken off again, so the written SDC never holds them.
+set slice_inputs [get_pins -of_objects $slices -filter "direction == input && name != clk"]
+set slice_outputs [get_pins -of_objects $slices -filter "direction == output"]
+set output_path [find_timing_paths -path_delay min -through $slice_outputs]
+utl::info FLW 1060 [format "Slice outputs: hold slack %.1f ps without the margin." [get_property $output_path slack]]
 set_min_delay $::env(VRS_SLICE_INPUT_HOLD_MARGIN) -to $slice_inputs
+set_min_delay $::env(VRS_SLICE_OUTPUT_HOLD_MARGIN) -through $slice_outputs
+set output_path [find_timing_paths -path_delay min -through $slice_outputs]
+utl::info FLW 1061 [format "Slice outputs: hold slack %.1f ps with the margin." [get_property $output_path slack]]
 repair_timing_helper -max_buffer_percent 50
 unset_path_exceptions -to $slice_inputs
+unset_path_exceptions -through $slice_outputs
 detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 1

@@ -38,7 +38,7 @@ foreach net_name {VDD VSS} shift {0.0 20.0} {
   set column_start [expr { ($die_width - ($columns - 1) * $pitch) / 2.0 - 10.0 + $shift }]
   set net_straps [straps $block $net_name $dbu]
   if { [llength $net_straps] == 0 } {
-    utl::error FLW 1031 "$net_name has no M9 straps to place bumps on."
+    utl::error FLW 1036 "$net_name has no M9 straps to place bumps on."
   }
   for { set column 0 } { $column < $columns } { incr column } {
     for { set row 0 } { $row < $rows } { incr row } {
@@ -58,13 +58,13 @@ foreach net_name {VDD VSS} shift {0.0 20.0} {
         }
       }
       if { !$fed } {
-        utl::error FLW 1032 [format "The %s bump at %.1f, %.1f um has no strap under its pad." $net_name $x $y]
+        utl::error FLW 1037 [format "The %s bump at %.1f, %.1f um has no strap under its pad." $net_name $x $y]
       }
       incr bumps
     }
   }
   append text "sources.$net_name = \[\n  [join $points ",\n  "]\n\]\n"
-  utl::info FLW 1033 "$net_name: $bumps bumps, [llength $points] feed points."
+  utl::info FLW 1038 "$net_name: $bumps bumps, [llength $points] feed points."
 }
 
 set file [open $::env(BUMP_FILE) w]

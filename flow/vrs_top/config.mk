@@ -72,6 +72,10 @@ export VRS_SCAN_CHAINS = 32:clk 33:clk 34:clk 35:hclk
 # (12,179 hold buffers did not mend them). Each gate's registers are therefore
 # kept together in the chain.
 export VRS_SCAN_ORDER = gate
+# The dispatch clusters' output and skid registers stand at the spine's edge
+# by their cluster's channel, in a window this wide (um).
+export VRS_PORT_REGISTER_WIDTH = 30
+export PRE_GLOBAL_PLACE_TCL = $(VRS_FLOW)/vrs_top/port_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(VRS_FLOW)/scripts/after_global_place.tcl
 export POST_RESIZE_TCL = $(VRS_FLOW)/scripts/supply_connect.tcl
 
@@ -93,6 +97,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export VRS_SDC = $(VRS_ROOT)/constraints/vrs_top_func.sdc
 export VRS_SLICE_SLOW_LIB = $(SLICE_VIEWS)/vrs_slice_slow.lib
 export VRS_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+export VRS_LEAF_REACH = 40
 
 # A gate can be clocked later than the target by VRS_LATE_GATES (pattern:ps).
 # Run H clocked the dispatch clusters' output and skid registers 60 ps late for
@@ -108,8 +113,12 @@ export HOLD_SLACK_MARGIN = 15
 # Flat timing of run F read -3.0 ps of hold at FF into u_slice4's prim_credit,
 # a path that the top's own run, timed by the slice's model, passed. The model's
 # hold arcs hold the slice's clock tree without the 5% late derate, about 10 ps
-# at FF, which repair adds at the slice inputs.
+# at FF, which repair adds at the slice inputs, after the tree and in the ECO.
+# Run H read -6.4 ps at sign-off and -11.1 ps flat from a slice output into the
+# dispatch queue, so repair after the tree keeps the same margin at the slice
+# outputs. The ECO's hold margin of 15 ps covers them on the routed wires.
 export VRS_SLICE_INPUT_HOLD_MARGIN = 10
+export VRS_SLICE_OUTPUT_HOLD_MARGIN = 10
 
 # ROUTING
 # Signals route on M2 to M7. M8 and M9 carry the power mesh alone. Timing is

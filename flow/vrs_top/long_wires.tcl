@@ -1,3 +1,14 @@
+# PORT REGISTERS
+# The dispatch port registers were held in place through global placement,
+# and the detailed placer may now move them onto legal sites. The taps and the
+# slices stay locked.
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if { [$inst getPlacementStatus] == "LOCKED" && [$master isSequential] && ![$master isBlock] } {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # LONG WIRES
 # The fetch bus and the other buses of the spine run up to 490 um. Repeaters go
 # at most one slice column (140 um) apart before the general repair, where a
