@@ -28,6 +28,7 @@ include flow/flow.mk
 include tests/scan/scan.mk
 include scripts/levels.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 # FUNCTION AND EARLY SIGN-OFF
 # Each signoff run gets its own folder, since a run empties it first.
@@ -57,15 +58,20 @@ model:
 # Both levels are built to GDS and judged by the sign-off command, the slice
 # first, since the top reads its run. The project's own checks follow. Every
 # step runs, and the summary counts those that failed.
+# The base revision goes first. The final revision follows with the same
+# steps, because it is built in the base's floorplan, and its scan and level
+# checks write to folders of their own.
 SIGNOFF_STEPS := signoff-slice signoff-top xcheck scan-slice scan-top flat-timing levels-check
+SIGNOFF_FINAL := REV=final SCAN_BUILD=$(BUILD)/scan/final LEVELS_OUT=$(BUILD)/levels/final
+SIGNOFF_CONFIG_SUFFIX := $(if $(filter final,$(REV)),_final)
 
 .PHONY: signoff signoff-slice signoff-top bumps
 
 signoff-slice: slice-final
-	$(SIGNOFF) run signoff/vrs_slice.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/vrs_slice$(SIGNOFF_CONFIG_SUFFIX).toml -j $(THREADS)
 
-signoff-top: top-final
-	$(SIGNOFF) run signoff/vrs_top.toml -j $(THREADS)
+signoff-top: top-final $(if $(filter final,$(REV)),frozen-start)
+	$(SIGNOFF) run signoff/vrs_top$(SIGNOFF_CONFIG_SUFFIX).toml -j $(THREADS)
 
 signoff:
 	failed=0
@@ -73,7 +79,11 @@ signoff:
 	  echo "=== $$step"
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAILED $$step"; }
 	done
-	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed"
+	for step in $(SIGNOFF_STEPS); do
+	  echo "=== $$step, final revision"
+	  $(MAKE) --no-print-directory $$step $(SIGNOFF_FINAL) || { failed=$$((failed + 1)); echo "FAILED $$step, final revision"; }
+	done
+	echo "signoff: $$failed of $$((2 * $(words $(SIGNOFF_STEPS)))) steps failed"
 	test $$failed -eq 0
 
 # The top's supply sources stand at its bumps, placed on its M9 straps.
@@ -122,14 +132,17 @@ docs:
 
 # FOUR-STATE RESET CHECK
 # Icarus keeps X where Verilator cannot, so no control output may be unknown
-# once both resets have run at their minimum length.
-TOP_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/vrs_top.json"))["files"]))')
+# once both resets have run at their minimum length. The final revision runs
+# on the patched copy of the RTL and the testbench.
+XCHECK_SOURCES := $(if $(filter final,$(REV)),$(FINAL_DIR)/)
+XCHECK_OUT := $(BUILD)/xcheck$(if $(filter final,$(REV)),/final)
+TOP_RTL_FILES = $(addprefix $(XCHECK_SOURCES),$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/vrs_top.json"))["files"]))'))
 
 .PHONY: xcheck
-xcheck:
-	mkdir -p $(BUILD)/xcheck
-	iverilog -g2012 -gno-assertions -o $(BUILD)/xcheck/sim -s vrs_reset_xcheck $(TOP_RTL_FILES) $(RTL_MODELS) \
-	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/xcheck/vrs_reset_xcheck.sv \
-	  > $(BUILD)/xcheck/build.log 2>&1 || { cat $(BUILD)/xcheck/build.log; exit 1; }
-	vvp -n $(BUILD)/xcheck/sim | tee $(BUILD)/xcheck/run.log
-	grep -qx 'XCHECK PASS' $(BUILD)/xcheck/run.log
+xcheck: $(if $(filter final,$(REV)),final-sources)
+	mkdir -p $(XCHECK_OUT)
+	iverilog -g2012 -gno-assertions -o $(XCHECK_OUT)/sim -s vrs_reset_xcheck $(TOP_RTL_FILES) $(RTL_MODELS) \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(XCHECK_SOURCES)tb/xcheck/vrs_reset_xcheck.sv \
+	  > $(XCHECK_OUT)/build.log 2>&1 || { cat $(XCHECK_OUT)/build.log; exit 1; }
+	vvp -n $(XCHECK_OUT)/sim | tee $(XCHECK_OUT)/run.log
+	grep -qx 'XCHECK PASS' $(XCHECK_OUT)/run.log
