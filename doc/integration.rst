@@ -20,8 +20,11 @@ The state of the base revision:
 - The slice is signed off. Slice sign-off run 8 on slice run 7 gives
   SIGNOFF PASS, with setup +24.3 ps at SS and hold +2.8 ps at FF (estimates,
   since the register files have a typical-only timing view).
-- The top is routed to GDS (run H) and is not signed off. Top sign-off run 4
-  misses setup, hold and the clock checks (see Known limits).
+- The top is routed to GDS (run I). Top sign-off run 5 on it passed every
+  check, with setup +12.3 ps at SS and hold +12.9 ps at FF (estimates, since
+  the slices are timed by their models), and failed only on two pending rows
+  that no longer had a miss. Flat timing of the hierarchy still misses (see
+  Known limits).
 
 Outline and layers
 ==================
@@ -48,7 +51,7 @@ Outline and layers
      - run E ("Top clock tree and routing, base revision")
    * - Channels
      - 5.98 to 6.03 um between slices, 4.05 to 4.12 um to the die edge
-     - ``make levels-check`` on run H
+     - ``make levels-check`` on run I
    * - Signal routing
      - M2 to M7
      -
@@ -157,8 +160,8 @@ least that strongly.
 
 When the chip times the block by its timing models, the block's clock
 insertion is part of each arc. For a budget split by hand, note that the
-top's registers are clocked about 754.6 ps after the ``clk`` pin at SS (the
-tree target of run H, an estimate, since the slices inside were timed by
+top's registers are clocked about 748 ps after the ``clk`` pin at SS (the
+tree target of run I, an estimate, since the slices inside were timed by
 their models).
 
 Clocks
@@ -214,7 +217,7 @@ The block has full scan on 36 chains at 100 MHz. Bits [4k+3:4k] of
 ``scan_in`` and ``scan_out`` carry the four chains of slice k, bits [34:32]
 the top's three ``clk`` chains and bit 35 its ``hclk`` chain. ``scan_en`` is
 also the SE input of each clock gate, so all gated clocks run in shift.
-``make scan-top`` shifted all 36 chains of run H with no error and prints
+``make scan-top`` shifted all 36 chains of run I with no error and prints
 each chain's length.
 
 Supply
@@ -271,14 +274,14 @@ on top of this and belongs to the chip's budget.
      - 0.745% (5.2 mV)
      - slice sign-off run 8
    * - Top IR drop, VDD and VSS
-     - 0.56% (3.89 mV), 0.55% (3.82 mV), estimate
-     - top sign-off run 4
+     - 0.56% (3.94 mV), 0.52% (3.64 mV), estimate
+     - top sign-off run 5
    * - Slice power, workload
      - 16.89 mW
      - slice sign-off run 8
    * - Block power
-     - 143.95 mW, estimate
-     - top sign-off run 4
+     - 143.8 mW, estimate
+     - top sign-off run 5
 
 The top's drop is an estimate because the top draws each slice's current at
 the pin shapes of the slice abstract. The block's power is an estimate
@@ -306,7 +309,7 @@ slice. The top uses that room as follows:
 - The top's M7 supply straps cross every slice at a 10.8 um pitch and land on
   the slice's M6 supply pins behind the band.
 
-The global route of run H finished with no overflow. The reservation is
+The global routes of runs H and I finished with no overflow. The reservation is
 internal to ``vrs_top``, and the chip sees only the top's whole-layer cover.
 The final revision keeps it.
 
@@ -465,8 +468,8 @@ Building the views
 Each stage of the flow runs again only when the content of its inputs
 changes, so on an unchanged checkout ``make handoff`` only copies and
 writes the views. A changed input of the top rebuilds the top from that
-stage on, which takes hours, and the detailed route of run H peaked at
-45.7 GB. ``HANDOFF_AS_BUILT=1`` takes the routed databases and slice views
+stage on, which takes hours, and the ECO's detailed route of run I peaked
+at 47.7 GB. ``HANDOFF_AS_BUILT=1`` takes the routed databases and slice views
 as they stand, without asking the flow for them.
 
 What is built of the base revision:
@@ -475,9 +478,8 @@ What is built of the base revision:
   it. ``make handoff-check HANDOFF_LEVELS=vrs_slice`` passes.
 - The top's pin order, abstract and netlist, from run H's database with
   ``HANDOFF_AS_BUILT=1``. Its database, GDS, timing models, SPEF and SDC are
-  not built yet, so ``make handoff-check`` fails on the top. The committed
-  flow has changed since run H (see Known limits), so the top's views are to
-  be built from the next routed top.
+  not built yet, so ``make handoff-check`` fails on the top. Run I has
+  replaced run H since, and the top's views have not been written from it.
 
 Revisions
 =========
@@ -492,8 +494,8 @@ revision. For the chip the differences are the ID register, which reads
 (Interface specification, Reuse).
 
 The same targets build its views with ``REV=final``, into
-``build/handoff/final``. None of them is built yet, since the final revision
-has not been synthesized or laid out.
+``build/handoff/final``. None of them is built yet: the final slice is
+routed but not signed off, and the final top is not built.
 
 Reusing the slice alone
 =======================
@@ -580,26 +582,20 @@ Known limits
 The open items of the base revision, as the README and the sign-off pending
 list state them:
 
-- The top is not signed off. Top sign-off run 4 on run H reads setup
-  -114.6 ps at SS from ``disp_ready[0]`` into a dispatch cluster register
-  (134 endpoints, TNS -7.18 ns) and hold -6.4 ps at FF from
-  ``u_slice4/disp_instance[6]`` into a dispatch queue entry. Both are
-  estimates, since the slices are timed by their models and the register
-  files by their typical view. Until the top closes, ``disp_ready`` has no
-  margin inside its 600 ps budget.
-- Top clock checks in top sign-off run 4: port register skew 83.1 ps at SS
-  against 62.5 ps, and clock pin slew 71.6 ps at TT against 60 ps on four
-  pins of the core reset synchronizer's leaf.
-- Flat timing of run H (``make flat-timing``): setup -92.6 ps at SS and hold
-  -11.1 ps at FF on the same paths.
-- Run H clocked the dispatch cluster registers 60 ps late, which caused the
-  setup and skew misses. The committed flow no longer does, and no routed
-  top has been built with it yet.
-- Run H was built on the slice's views from before the slice's ECO, and
-  signed off with the final views.
+- The top has not been signed off by one ``make signoff`` from a clean
+  checkout, which the specification requires. Top sign-off run 5 on run I
+  passed every check in a run of its own.
+- Flat timing of run I (``make flat-timing``): setup -3.2 ps at SS from
+  ``disp_ready[3]`` into cluster 3's skid registers, where the top's own
+  sign-off reads +12.3 ps. The flat session places the port budget on the
+  register nearest the mean clock arrival of all registers, the slices'
+  included. Hold at FF passes. The ``disp_ready`` inputs have about 12 ps of
+  margin inside their 600 ps budget.
+- The top's ECO routes every signal net again and peaked at 47.7 GB in run I.
 - ``flow/vrs_top/outline.tcl`` sizes the spine for 949 crossing wires, and
   the plan now counts 965.
 - ``make signoff`` has not run from a clean checkout in one go.
-- The final revision is not synthesized, laid out or signed off.
+- The final revision is not signed off. Its slice is synthesized and routed
+  in the base's floorplan; its top is not built.
 - The top's timing models, SPEF and SDC of the base revision are not built,
   and no chip-level connection to the top's abstract has been tried.

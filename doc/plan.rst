@@ -613,7 +613,8 @@ Clocks
   about 740 ps (run F's tree: 896 ps). The registers on port paths stay
   within 45 ps of their mean before routing, against the limit of 5% of the
   period (62.5 ps). Both are measured on the routed top by the top's own
-  clock report.
+  clock report. Top sign-off run 5 on run I read a mean of 697 ps at SS at
+  the port registers and 26.7 ps of skew among them.
 - A register more than 40 um from its leaf buffer gets a leaf buffer of the
   same size beside it, on the leaf's own input net. The tree builder had hung
   the core reset synchronizer on a buffer 97 um away (71.6 ps of clock slew at

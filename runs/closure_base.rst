@@ -309,3 +309,154 @@ slice's ECO, and the extra hold margin covers slice inputs only.
 Own checks on run H: ``make scan-top`` passed (36 chains), ``make
 levels-check`` as above, ``make flat-timing`` failed with setup -92.6 ps at
 SS and hold -11.1 ps at FF on the same two paths.
+
+Top run I
+---------
+
+The flow of commit 7169ff0, on the final slice views, with no late clock
+gate. Synthesis, the floorplan and the first placement came out as run H's.
+Four changes went in at the causes of sign-off run 4's misses:
+
+- Sign-off run 4 read ``slew/func/TT 71.599 ps (at most 60),
+  u_cdc.u_core_reset_sync.stage1_q$_DFF_P_/CLK``. Its leaf buffer,
+  ``clkbuf_leaf_0_clk_regs``, stood 97 um from it. After the tree, every
+  sink more than 40 um from its leaf buffer now gets a buffer of the leaf's
+  size beside it, fed from the leaf's input (26 groups in run I).
+- Sign-off run 4 read hold -6.4 ps at FF from ``u_slice4/disp_instance[6]``
+  into the dispatch queue, and flat timing -11.1 ps on the same path. Repair
+  after the tree keeps 10 ps more hold through every slice output, as it
+  already did at the inputs. Before repair the worst slice output read
+  -76.5 ps of hold without the margin and -86.1 ps with it.
+- The first placement of run I put cluster 3's output and skid registers
+  100 um west of its pins, and global route read::
+
+    disp_ready[3] -> _28576_/D  slack -43.41  (BUFx24 with 134 loads, OA211x2 105.8 ps)
+
+  A hook ahead of global placement now sets each cluster's 120 port
+  registers in a 30 um block at the spine's edge by the cluster's channel
+  and holds them there while the rest is placed. We stopped that run's
+  detailed route and placed again. Global route then read -43.24 ps on the
+  same input, now through shorter wiring but against a capture register
+  that the setup check clocks early by the 5% derate: the budget counts
+  from the mean arrival with the late derate, about 75 ps apart at 750 ps
+  of insertion. The ECO's setup repair closed it on the routed wires.
+- The floorplan stamp no longer hashes the scripts of later stages.
+
+.. list-table:: Top run I through the flow
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Placement
+     - 480 dispatch port registers placed at the four channels; 536 long
+       wires repeated; 36 cluster inputs buffered at the spine's edge
+   * - Tree
+     - target 748.1 ps at SS; 3 shared delay buffers, 744 gate delay
+       buffers, 8 root buffers; slices at 750.7 to 768.5 ps; 26 distant
+       sink groups; 9,217 hold buffers at 6,878 endpoints (run H: 8,296)
+   * - Global route
+     - overflow 0; estimated setup -43.24 ps from ``disp_ready[3]``
+   * - Detailed route
+     - 0 markers, 57 minutes, peak 36.1 GB (run H: 45.7 GB)
+   * - ECO
+     - routed setup -42.9 ps and hold -27.4 ps before repair; 82 cells
+       resized to a worst setup of +20.0 ps on the extracted wires; 314 hold buffers
+       (run H: 1,577); 34,676 nets routed again, 0 markers, 66 minutes,
+       peak 47.7 GB
+   * - Cells
+     - 34,558 standard cells, 5,153.4 um2, 20.0% of the core less the
+       slices (``make levels-check``)
+
+We counted the hold buffers of the tree stage by the driver of the net that
+each chain starts from: 4,519 behind top registers, 2,206 behind slice
+outputs, 2,204 behind input ports and their buffers, and 388 behind other
+logic (run I's first tree, 9,317 buffers). At FF a slice's clock pin is at
+217 ps and its output arcs add about 216 ps, while the top's registers stand
+at 453 ps, so slice outputs launch about 20 ps ahead of the registers that
+capture them, although the two are balanced at SS. We have not changed that.
+
+The ECO's detailed route peaked at 47.7 GB of the machine's 48.3 GB, which
+leaves no room for anything beside it. It routes every signal net again,
+because keeping the untouched nets' wires broke them on this database
+before (see the ECO's comments).
+
+Top sign-off run 5 on run I (``--record``) passed every check of the slack
+and clocks groups. It failed those two groups only on their pending rows,
+which no longer had a miss, and the rows were removed:
+
+.. list-table:: Top sign-off run 5, worst slack in ps
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +12.3
+     - +153.5
+     - +231.0
+     - +14.0
+     - +16.1
+     - +12.9
+   * - shift
+     - +826.7
+     - +963.8
+     - +1,042.3
+     - +14.0
+     - +16.1
+     - +12.9
+
+The worst setup is ``disp_ready[3]`` into cluster 3's skid registers, and the
+worst hold a completion mask register into its neighbour.
+
+Sign-off run 6, the same database with the two rows removed, gave::
+
+  SIGNOFF PASS vrs_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Top sign-off runs 4 and 5 or 6
+   :header-rows: 1
+
+   * - Figure
+     - Run 4 (run H)
+     - Runs 5 and 6 (run I)
+   * - Setup at SS, func
+     - -114.6 ps, TNS -7.18 ns
+     - +12.3 ps
+   * - Hold at FF
+     - -6.4 ps
+     - +12.9 ps
+   * - Port register skew at SS
+     - 83.1 ps
+     - 26.7 ps
+   * - Clock pin slew at TT
+     - 71.6 ps
+     - 33.5 ps
+   * - Mean clock arrival at the port registers, SS
+     - 722.5 ps
+     - 697.2 ps
+   * - IR drop, VDD and VSS
+     - 0.56%, 0.55%
+     - 0.56%, 0.52%
+   * - Power, workload
+     - 143.95 mW
+     - 143.8 mW
+
+Own checks on run I: ``make scan-top`` passed (36 chains, 44,297 scan flops
+with the slices', the longest 2,176), ``make levels-check`` passed, and
+``make flat-timing`` failed at SS::
+
+  FAULT: setup WNS -3.2 ps at SS
+  top  14544 endpoints  8 violating  WNS -3.2 ps  TNS -15.2 ps
+
+The flat path is the same ``disp_ready[3]`` input. The helper that the SDC
+sources places the port budget on the register nearest the mean clock
+arrival of all registers, and in the flat session those include the slices'.
+The reference register stood at 760.5 ps there against 744.9 ps in the top's
+sign-off, which accounts for the 15.5 ps between the two results. Hold at FF
+passed flat (+2.8 ps inside the slices, +9.8 ps at the top; run H: -11.1 ps).
+The flat check times the func mode only. The miss stays in the pending list
+with that cause. The base revision is not signed off until one ``make
+signoff`` from a clean checkout passes, which has not run.

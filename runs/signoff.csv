@@ -15,16 +15,16 @@ vrs_slice-base,timed_endpoints,19838
 vrs_slice-base,wire_length_um,210455
 vrs_top-base,bench_hit_latency_cycles,14
 vrs_top-base,bench_lookups_per_kcycle,8000
-vrs_top-base,cell_area_um2,5281.33
+vrs_top-base,cell_area_um2,5153.45
 vrs_top-base,core_area_um2,116760
 vrs_top-base,die_area_um2,123023
 vrs_top-base,excepted_endpoints,188
 vrs_top-base,exceptions,16
-vrs_top-base,hold_slack_ns,-0.006392
+vrs_top-base,hold_slack_ns,0.012886
 vrs_top-base,max_delays_ns,1.25
 vrs_top-base,period_ns,1.25
-vrs_top-base,power_mw,143.95
-vrs_top-base,setup_slack_ns,-0.114601
+vrs_top-base,power_mw,143.833
+vrs_top-base,setup_slack_ns,0.012303
 vrs_top-base,synth_cells,18583
 vrs_top-base,timed_endpoints,32714
-vrs_top-base,wire_length_um,640578
+vrs_top-base,wire_length_um,638604
