@@ -18,3 +18,5 @@ slice_route_base_7,vrs_slice,base,6_final sign-off run 8 (SIGNOFF PASS),24.3,0,2
 top_route_base_H,vrs_top,base,6_final sign-off run 4,-114.6,-7179,-6.4,not recorded,0,0,5281.3,20.5,closure_base.rst
 top_route_base_I_first,vrs_top,base,5_1_grt (detailed route stopped; placed again with the port registers held),-43.4,-1311.7,not recorded,not recorded,0,not routed,not recorded,not recorded,closure_base.rst
 top_route_base_I,vrs_top,base,6_final sign-off run 6 (SIGNOFF PASS),12.3,0,12.9,not recorded,0,0,5153.4,20.0,closure_base.rst
+slice_final_place,vrs_slice,final,3_place,31.3,0,not recorded,not recorded,not run,not routed,4387.6,47.4,final_slice.rst
+slice_final_route,vrs_slice,final,5_2_route (ECO not finished),-44.4,not recorded,3.2,not recorded,0,0,not recorded,not recorded,final_slice.rst

@@ -40,8 +40,9 @@ them. The record is `runs/closure_base.rst`.
   and `REV=final` builds both levels in the base's floorplan, read from the
   base's databases. Its bench passes on both levels' configurations. The
   final slice is placed (31,559 cells after synthesis, 47.4% placed
-  utilization) and detail routed in that floorplan; nothing of it is
-  signed off.
+  utilization) and detail routed in that floorplan with no violation
+  (`runs/final_slice.rst`); its ECO had not finished when this commit was
+  made, and nothing of it is signed off.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -66,9 +67,9 @@ them. The record is `runs/closure_base.rst`.
 | Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | mutant runs of the bench of 0e1d424 |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off runs |
 
-The four-state reset check (`make xcheck`) passed on the RTL of 0864390. The CI steps of `make ci` last passed 9 of 9
-on a fresh clone of commit 002f9d9 with an empty home folder, in 12.1
-minutes.
+The four-state reset check (`make xcheck`) passed on the RTL of 0864390. The CI steps of `make ci` passed 9 of 9
+on a fresh clone of commit 4770b5f with an empty home folder, in 14.4
+minutes, beside the final slice's ECO run (12.1 minutes on 002f9d9).
 
 Open items:
 
