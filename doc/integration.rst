@@ -38,7 +38,7 @@ Outline and layers
      - Source
    * - Die
      - 562.518 x 218.7 um, 123,023 um2
-     - top abstract of run H, top sign-off run 4
+     - top abstract of run I, top sign-off run 5
    * - Die area limit
      - 125,700 um2, frozen at RTL freeze
      - the specification's limits
@@ -438,7 +438,7 @@ with tab-separated columns:
        row by row from the south-west corner
 
 ``flow/handoff/pin_order.tcl`` writes it from the routed database. Written
-from run H's database, the top's table holds the 987 signal pins and the 56
+from run I's database, the top's table holds the 987 signal pins and the 56
 M9 supply straps. Written from slice run 7's database, the slice's table holds
 425 signal pins, all on the south edge on M5, and 271 M6 supply shapes (132
 VDD and 139 VSS).
@@ -476,10 +476,10 @@ What is built of the base revision:
 
 - All views of the slice, from slice run 7 and the slice views written from
   it. ``make handoff-check HANDOFF_LEVELS=vrs_slice`` passes.
-- The top's pin order, abstract and netlist, from run H's database with
-  ``HANDOFF_AS_BUILT=1``. Its database, GDS, timing models, SPEF and SDC are
-  not built yet, so ``make handoff-check`` fails on the top. Run I has
-  replaced run H since, and the top's views have not been written from it.
+- All views of the top, from run I: the database, GDS, netlist and SPEF
+  copied, and the abstract, the pin order and the three timing models
+  written by ``make handoff-top``. ``make handoff-check`` then passes on both
+  levels (28 views).
 
 Revisions
 =========
@@ -597,5 +597,5 @@ list state them:
 - ``make signoff`` has not run from a clean checkout in one go.
 - The final revision is not signed off. Its slice is synthesized and routed
   in the base's floorplan; its top is not built.
-- The top's timing models, SPEF and SDC of the base revision are not built,
-  and no chip-level connection to the top's abstract has been tried.
+- No chip-level connection to the top's abstract, and no chip-level timing
+  with the top's models, has been tried.

@@ -92,6 +92,9 @@ Open items:
   `disp_valid` is low), which changes nothing that the interface fixes.
 - `flow/vrs_top/outline.tcl` sizes the spine for 949 crossing wires; the plan
   now counts 965.
+- Hand-off: `make handoff` built all 28 views of the base revision (slice
+  run 7, top run I) and `make handoff-check` passes; no chip-level use of
+  them has been tried.
 - The top's `[frozen]` check of the final revision starts from the base top
   reduced to its slices (`make frozen-start`); it has not run yet.
 - The final revision is not routed or signed off at either level.
