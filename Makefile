@@ -62,7 +62,7 @@ model:
 # steps, because it is built in the base's floorplan, and its scan and level
 # checks write to folders of their own.
 SIGNOFF_STEPS := signoff-slice signoff-top xcheck scan-slice scan-top flat-timing levels-check
-SIGNOFF_FINAL := REV=final SCAN_BUILD=$(BUILD)/scan/final LEVELS_OUT=$(BUILD)/levels/final
+SIGNOFF_FINAL := REV=final SCAN_BUILD=$(BUILD)/scan/final
 SIGNOFF_CONFIG_SUFFIX := $(if $(filter final,$(REV)),_final)
 
 .PHONY: signoff signoff-slice signoff-top bumps

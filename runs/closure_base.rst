@@ -460,3 +460,43 @@ passed flat (+2.8 ps inside the slices, +9.8 ps at the top; run H: -11.1 ps).
 The flat check times the func mode only. The miss stays in the pending list
 with that cause. The base revision is not signed off until one ``make
 signoff`` from a clean checkout passes, which has not run.
+
+Flat timing in shift
+--------------------
+
+``make flat-timing`` now runs each mode's SDC, func and shift, at SS and FF.
+The first shift session on run I's exports stopped in its clock statistics,
+and with a guard added it failed on its own sinks::
+
+  FAULT: 35476 clock sinks have no single clock or no arrival, first _28506_/CLK (no clock arrival)
+
+A top-only session on the same netlist showed the cause. The shift SDC holds
+``scan_en`` at 1 by case analysis, which reaches the SE pin of every ICG, and
+OpenSTA then passes only the falling edge through the gate::
+
+  _28506_/CLK  arrival_max_rise -INF  arrival_max_fall 5773.7
+
+5,892 of the top's 6,601 register clock pins had no rising arrival, and a
+path into their scan inputs reported "No paths found". The sign-off command
+times these registers itself, so only the project's own sessions were
+affected. In shift the flat session now moves the constant from ``scan_en``
+to the SE pins of the scan flops, and leaves the gates' SE pins, which the
+constant held, out of timing. The scan shift simulation holds ``scan_en`` at
+1 for the whole shift, as the mode's case analysis does. Every sink then has
+a rising arrival.
+
+.. list-table:: Flat timing of run I in shift (exports of sign-off run 5)
+   :header-rows: 1
+
+   * - Corner, check
+     - Top
+     - Slices
+   * - SS, setup WNS
+     - +826.7 ps
+     - +6,181.8 ps
+   * - FF, hold WNS
+     - +9.8 ps
+     - +2.8 ps
+
+Both sessions pass. The setup figure equals the top's own shift result in
+sign-off run 6 (+826.7 ps, ``ahb_hrdata[1]``).

@@ -93,8 +93,25 @@ set ::clock_tree_built 1
 source $::env(LEVELS_SDC)
 set_propagated_clock [all_clocks]
 
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so the
+# shift mode's constant on scan_en would leave every register behind a gate
+# without a clock. In shift the constant moves to the scan flops' SE pins, and
+# the gates' SE pins, which it held, are left out of timing. The scan shift
+# simulation holds scan_en at 1 for the whole shift, as the case analysis does.
+set mode $::env(LEVELS_MODE)
+if { $mode eq "shift" } {
+  set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
+  set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
+  if { ![llength $scan_enables] || ![llength $gate_enables] } {
+    error "shift mode finds [llength $scan_enables] scan flop and [llength $gate_enables] clock gate SE pins"
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $scan_enables
+  set_false_path -to $gate_enables
+}
+
 # HEADER
-note "flat timing of vrs_top at $corner, $check"
+note "flat timing of vrs_top in $mode at $corner, $check"
 note "top netlist    $::env(LEVELS_TOP_NETLIST)"
 note "slice netlist  $::env(LEVELS_SLICE_NETLIST), linked as [join $slices {, }]"
 note "top SPEF       $::env(LEVELS_TOP_SPEF)"
@@ -184,6 +201,10 @@ foreach pin $sinks {
   }
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
+  if { ![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e20 || abs($late) > 1e20 } {
+    lappend unclocked "$name (no clock arrival)"
+    continue
+  }
   puts $arrivals_file [join [list $name $level $kind $clocks [format %.2f $early] [format %.2f $late]] \t]
   set time [expr { ($early + $late) / 2 }]
   dict lappend groups [list $clocks $level $kind] $time
@@ -196,7 +217,7 @@ foreach pin $sinks {
 }
 close $arrivals_file
 if { [llength $unclocked] } {
-  lappend faults "[llength $unclocked] clock sinks have no single clock, first [lindex $unclocked 0]"
+  lappend faults "[llength $unclocked] clock sinks have no single clock or no arrival, first [lindex $unclocked 0]"
 }
 
 proc statistics { times } {
@@ -297,7 +318,7 @@ if { [llength $faults] } {
     note "FAULT: $fault"
   }
   close $report
-  error "flat timing at $corner ($parasitics_note): [llength $faults] faults"
+  error "flat timing in $mode at $corner ($parasitics_note): [llength $faults] faults"
 }
-note "Flat timing at $corner passes ($parasitics_note)."
+note "Flat timing in $mode at $corner passes ($parasitics_note)."
 close $report

@@ -2,10 +2,10 @@
 # Flat timing of the whole hierarchy, and the level targets that signoff does
 # not measure. The inputs default to what the sign-off runs export and to the
 # flow's routed databases, and each can be set on the command line.
-LEVELS_OUT ?= $(BUILD)/levels
+LEVELS_OUT ?= $(BUILD)/levels/$(REV)
 LEVELS_THREADS ?= 2
 LEVELS_TIMEOUT ?= 3600
-LEVELS_SDC ?= constraints/vrs_top_func.sdc
+LEVELS_MODES ?= func shift
 LEVELS_SLICE_ODB ?= $(BUILD)/vrs_slice/$(REV)/results/6_final.odb
 LEVELS_TOP_ODB ?= $(BUILD)/vrs_top/$(REV)/results/6_final.odb
 LEVELS_UTILIZATION_PCT ?= $(if $(filter final,$(REV)),54,50)
@@ -38,21 +38,24 @@ levels-estimate:
 	$(call levels_export,$(LEVELS_SLICE_ODB),$(LEVELS_SLICE_EXPORT))
 	$(call levels_export,$(LEVELS_TOP_ODB),$(LEVELS_TOP_EXPORT))
 
-# Setup is judged at the slow corner and hold at the fast one, each in a
-# session of its own. Both sessions run before the verdict.
+# Setup is judged at the slow corner and hold at the fast one, in each mode,
+# each in a session of its own. Every session runs before the verdict.
 flat-timing: $(if $(filter estimate,$(LEVELS_PARASITICS)),levels-estimate)
 	mkdir -p $(LEVELS_OUT)
 	failed=""
-	for corner in SS FF; do
-	  LEVELS_CORNER=$$corner LEVELS_PARASITICS=$(LEVELS_PARASITICS) LEVELS_SDC=$(LEVELS_SDC) \
-	    LEVELS_SLICE_NETLIST=$(LEVELS_SLICE_NETLIST) LEVELS_TOP_NETLIST=$(LEVELS_TOP_NETLIST) \
-	    LEVELS_SLICE_SPEF=$(LEVELS_SLICE_PARASITICS)/$$corner.spef LEVELS_TOP_SPEF=$(LEVELS_TOP_PARASITICS)/$$corner.spef \
-	    LEVELS_REPORT=$(LEVELS_OUT)/flat_timing_$$corner.txt LEVELS_ARRIVALS=$(LEVELS_OUT)/clock_arrivals_$$corner.tsv \
-	    timeout $(LEVELS_TIMEOUT) sta -no_init -no_splash -threads $(LEVELS_THREADS) -exit scripts/flat_timing.tcl \
-	    > $(LEVELS_OUT)/flat_timing_$$corner.log 2>&1 || failed="$$failed $$corner"
-	  grep -E '^(Error|FAULT|Flat timing)' $(LEVELS_OUT)/flat_timing_$$corner.log || true
+	for mode in $(LEVELS_MODES); do
+	  for corner in SS FF; do
+	    run=$${mode}_$$corner
+	    LEVELS_MODE=$$mode LEVELS_CORNER=$$corner LEVELS_PARASITICS=$(LEVELS_PARASITICS) LEVELS_SDC=constraints/vrs_top_$$mode.sdc \
+	      LEVELS_SLICE_NETLIST=$(LEVELS_SLICE_NETLIST) LEVELS_TOP_NETLIST=$(LEVELS_TOP_NETLIST) \
+	      LEVELS_SLICE_SPEF=$(LEVELS_SLICE_PARASITICS)/$$corner.spef LEVELS_TOP_SPEF=$(LEVELS_TOP_PARASITICS)/$$corner.spef \
+	      LEVELS_REPORT=$(LEVELS_OUT)/flat_timing_$$run.txt LEVELS_ARRIVALS=$(LEVELS_OUT)/clock_arrivals_$$run.tsv \
+	      timeout $(LEVELS_TIMEOUT) sta -no_init -no_splash -threads $(LEVELS_THREADS) -exit scripts/flat_timing.tcl \
+	      > $(LEVELS_OUT)/flat_timing_$$run.log 2>&1 || failed="$$failed $$run"
+	    grep -E '^(Error|FAULT|Flat timing)' $(LEVELS_OUT)/flat_timing_$$run.log || true
+	  done
 	done
-	test -z "$$failed" || { echo "flat timing failed at$$failed, see $(LEVELS_OUT)/flat_timing_*.log"; exit 1; }
+	test -z "$$failed" || { echo "flat timing failed in$$failed, see $(LEVELS_OUT)/flat_timing_*.log"; exit 1; }
 
 levels-check:
 	mkdir -p $(LEVELS_OUT)
