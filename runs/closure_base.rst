@@ -500,3 +500,25 @@ a rising arrival.
 
 Both sessions pass. The setup figure equals the top's own shift result in
 sign-off run 6 (+826.7 ps, ``ahb_hrdata[1]``).
+
+ECO reroute trial
+-----------------
+
+The ECO routes every signal net again, which costs as much as the main
+detailed route (slice run 7: 79 minutes; top run I: 66 minutes and a peak of
+47.7 GB). We tried a reroute that keeps the wires of every net whose pins are
+unchanged (same instances, masters, places and orientations), on a copy of
+slice run 7's routed database with the ECO of this commit otherwise
+unchanged::
+
+  [INFO FLW-1041] ECO: 546 nets routed again, 31063 kept.
+  [INFO DRT-0184] Done with 153464 vertical wires in 5 frboxes and 111662 horizontal wires in 3 frboxes.
+      Completing 100% with 1253462 violations.
+
+The incremental global route gives guides to every net, and the detailed
+router assigned tracks to all of them on top of the kept wires, so the first
+iteration ended with 1.25 million markers, against 16,492 after the first
+iteration of the final slice's full reroute. We stopped it after that iteration. Keeping wires needs the held
+nets out of the router's view (for instance as special nets whose wires come
+back after the route), which is not written. The ECO still routes every net
+again.
