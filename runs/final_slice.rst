@@ -41,7 +41,80 @@ exceptions, constrained and sdc passed on 20,482 endpoints). The routed
 database read setup -44.4 ps and hold +3.2 ps before the ECO. After the ECO
 moved the register files' clock gates to ICGx8DC and rebalanced them, its
 repair needed two resized cells for setup (+6.4 ps against the slice's 5 ps
-margin) and 331 hold buffers. The ECO's routing of every net again had not
-finished when this session's work was landed, so the final slice has no
-finished database, routed utilization or sign-off run yet. The final top has
-not been built.
+margin) and 331 hold buffers. It routed all 32,794 signal nets again in 56
+minutes (0 markers, peak 14.8 GB).
+
+First sign-off
+--------------
+
+Sign-off run 1 of ``signoff/vrs_slice_final.toml`` on that database passed
+28 checks, the frozen pins, pin order and outline among them, and failed two::
+
+  FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 0.87914 % (at most 0.8), 6.15 mV at clkbuf_leaf_48_clk_regs (122.364, 10.53)
+        fail drop/VSS: 0.85686 % (at most 0.8), 6 mV at clkbuf_leaf_48_clk_regs (122.364, 10.8)
+  SIGNOFF FAIL vrs_slice-final (not signed off): 28 passed; failed: ir, record
+
+The record check fails on any run without ``--record``. Setup was +5.2 ps
+at SS, hold +0.4 ps at FF (a tag bank's fill data into its register file),
+port register skew 45.7 ps at SS, clock pin slew 48.9 ps at TT and power
+16.92 mW (base 16.89 mW). Mutants: 30 of 30 and 18 of 20 control mutants
+caught. Survivor 96 is the base's, and survivor 99 is new (the compactor's
+``group_break`` updated without an accepted beat). The scan shift check
+passed on the four chains (4,842 scan flops).
+
+The drop lies in the spine-facing band, which has no M6 straps and draws its
+supply through the M5 straps from the rows behind it. The worst drop per
+20 x 14 um bin of the M1 nodes, from ``ir/VDD.voltage.csv``, in mV:
+
+.. list-table:: Worst VDD drop in the band (rows below 28 um), by x
+   :header-rows: 1
+
+   * - Run
+     - Row
+     - 0-20
+     - 20-40
+     - 40-60
+     - 60-80
+     - 80-100
+     - 100-120
+     - 120-134
+   * - Base (run 7)
+     - 0-14 um
+     - 3.33
+     - 3.91
+     - 4.26
+     - 4.47
+     - 4.66
+     - 4.74
+     - 4.42
+   * - Final, first
+     - 0-14 um
+     - 3.71
+     - 3.70
+     - 4.26
+     - 4.69
+     - 5.35
+     - 5.85
+     - 6.15
+   * - Final, first
+     - 14-28 um
+     - 3.06
+     - 3.06
+     - 3.20
+     - 3.63
+     - 4.60
+     - 5.68
+     - 5.80
+
+The total power hardly moved, but the final revision's wider lookup logic put
+more cells into the band's east half: cell area in the bin at x 100-120 um,
+y 14-28 um rose from 118.4 to 147.8 um2, and at the east end from 6.9 to
+34.8 um2. The band's cells covered about 54% of its area. The grid is part
+of the frozen floorplan, so the fix is in placement: a partial placement
+blockage over the band during global placement only
+(``flow/final/place_band.tcl``, ``VRS_BAND_DENSITY = 60`` in the final
+slice's ``final.mk``). Trial global placements on the first slice's
+placement input gave about 25% band coverage at a blockage density of 40 and
+16% at 25, so 60 aims at about 37%. The detailed placer treats any blockage
+as full, so the hook takes it out again after global placement.

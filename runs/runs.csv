@@ -19,4 +19,6 @@ top_route_base_H,vrs_top,base,6_final sign-off run 4,-114.6,-7179,-6.4,not recor
 top_route_base_I_first,vrs_top,base,5_1_grt (detailed route stopped; placed again with the port registers held),-43.4,-1311.7,not recorded,not recorded,0,not routed,not recorded,not recorded,closure_base.rst
 top_route_base_I,vrs_top,base,6_final sign-off run 6 (SIGNOFF PASS),12.3,0,12.9,not recorded,0,0,5153.4,20.0,closure_base.rst
 slice_final_place,vrs_slice,final,3_place,31.3,0,not recorded,not recorded,not run,not routed,4387.6,47.4,final_slice.rst
-slice_final_route,vrs_slice,final,5_2_route (ECO not finished),-44.4,not recorded,3.2,not recorded,0,0,not recorded,not recorded,final_slice.rst
+slice_final_route,vrs_slice,final,5_2_route,-44.4,not recorded,3.2,not recorded,0,0,not recorded,not recorded,final_slice.rst
+slice_final_signoff_1,vrs_slice,final,6_final sign-off run 1 (FAIL: ir 0.879%),5.2,0,0.4,not recorded,0,0,4639.3,not recorded,final_slice.rst
+top_final_trial,vrs_top,final,5_1_grt (stopped; slice views to change),-42.4,-1060.7,not recorded,not recorded,0,not routed,not recorded,not recorded,final_top.rst
