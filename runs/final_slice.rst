@@ -118,3 +118,36 @@ slice's ``final.mk``). Trial global placements on the first slice's
 placement input gave about 25% band coverage at a blockage density of 40 and
 16% at 25, so 60 aims at about 37%. The detailed placer treats any blockage
 as full, so the hook takes it out again after global placement.
+
+Mutant 99
+---------
+
+Survivor 99 of the first sign-off leaves out the load enable of the
+compactor's ``group_break`` register alone; ``last_instance`` keeps its
+enable (``mutants/mutated.v``). ``group_break`` is set only at reset or by an
+accepted beat that the compactor drops, and either leaves the push register
+empty, so the next beat is accepted in its first cycle. While no beat is
+offered the mutant writes back the value that the register holds, and while
+a beat waits it writes early the value that the accept would write. The one
+reachable difference, a beat left at the slice input across a core reset,
+reaches an empty window, where the assembler does not read the group start.
+We found no traffic that the mutant changes at the ports, so we take it as
+equivalent. The final bench still gains a directed case, "group end in a
+busy slice" in ``test=culled``: on each stream alone, a group of instance 1
+with one or two indices left over, then a beat of instance 2 that waits at
+the compactor, with and without an instance 2 beat with no survivor ahead of
+it. The scoreboard checks every triangle, the draw end and the counters, and
+the reference model must count 32 discarded partials. The correct RTL passes
+(``signoff run signoff/vrs_slice_final.toml --only bench``: 15 of 15), the
+sign-off's mutant 99 passes it too, and the compactor with its whole
+``accept`` enable forced to 1 fails it at cycle 608.
+
+The same probe found a case that the bench never sends, where the RTL and
+the reference model differ: a beat of instance 1 with seven indices and
+``fetch_first``, a beat of instance 2 with no survivor, then instance 1 with
+five indices and ``fetch_last``. The RTL starts a group at the third beat
+(TRIANGLES 3, NULLS 1, ERRORS 2), the model does not (4 triangles, no error).
+The Interface specification supports both readings ("a beat whose instance
+differs from that of the previous beat" against "a beat with no survivor ...
+has no effect beyond its transfer"). It stays open until the specification
+decides, and neither the RTL nor the model is changed.
