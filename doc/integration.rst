@@ -494,8 +494,11 @@ revision. For the chip the differences are the ID register, which reads
 (Interface specification, Reuse).
 
 The same targets build its views with ``REV=final``, into
-``build/handoff/final``. None of them is built yet: the final slice is
-routed but not signed off, and the final top is not built.
+``build/handoff/final``. The slice's views of the first final slice were
+built and checked against the base: the pin order table is identical, and
+the abstract differs only in its obstruction cover, 0.306 um taller. That
+slice failed its IR drop, and the views come again from the slice that
+replaces it. The final top is not routed, so its views are not built.
 
 Reusing the slice alone
 =======================
@@ -595,7 +598,12 @@ list state them:
 - ``flow/vrs_top/outline.tcl`` sizes the spine for 949 crossing wires, and
   the plan now counts 965.
 - ``make signoff`` has not run from a clean checkout in one go.
-- The final revision is not signed off. Its slice is synthesized and routed
-  in the base's floorplan; its top is not built.
+- The final revision is not signed off. Its slice is rebuilt with a lower
+  placement density in the band without M6 straps, after its first sign-off
+  read 0.879% IR drop against the slice's 0.8%. Its top was built to global
+  route on the first slice's views (overflow 0, setup -42.4 ps before the
+  ECO) and is not routed.
+- Flat timing of the hierarchy passes in shift mode at SS and FF. It fails
+  only in func at SS, as above.
 - No chip-level connection to the top's abstract, and no chip-level timing
   with the top's models, has been tried.
