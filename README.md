@@ -18,86 +18,90 @@ slices 0 and 1 and slices 2 and 3.
 
 ## Status
 
-Figures below come from the databases built by the flow of commit 7169ff0
-(top run I, on slice run 7 of commit 01b4648) and from the sign-off runs on
-them. The record is `runs/closure_base.rst`.
+Base revision figures come from the databases built by the flow of commit
+7169ff0 (top run I, on slice run 7 of commit 01b4648) and from the sign-off
+runs on them (`runs/closure_base.rst`). The first final slice and the final top's trial come from the flow of commit
+b1a9670, the second final slice from that of 55d76da (`runs/final_slice.rst`,
+`runs/final_top.rst`).
 
-- **Both levels of the base revision pass sign-off, each in a run of its
-  own.** Slice sign-off run 8 gives SIGNOFF PASS (setup +24.3 ps at SS, hold
-  +2.8 ps at FF, IR drop 0.745%, 48.2% utilization). Top sign-off run 5 on
-  run I passed every check; its verdict was FAIL only because the pending
-  rows for slack and clocks no longer had a miss. Those rows are removed, and
-  top sign-off run 6 on run I gives SIGNOFF PASS with `--record` (29
-  checks): setup +12.3 ps at SS, hold +12.9 ps at FF, port register skew
-  26.7 ps, clock pin slew 33.5 ps, IR drop 0.56% and 0.52%.
-- **Not yet signed off as the specification asks:** one `make signoff` from
-  a clean checkout has not run, and flat timing of the hierarchy misses
-  setup by 3.2 ps at SS on `disp_ready[3]` (see the open items).
+- **Base revision: both levels pass sign-off, each in a run of its own.**
+  Slice sign-off run 8 gives SIGNOFF PASS, and top sign-off run 6 on run I
+  gives SIGNOFF PASS with `--record` (29 checks). It is not signed off as the
+  specification defines it: one `make signoff` from a clean checkout has not
+  run, and flat timing of the hierarchy misses setup by 3.2 ps at SS on
+  `disp_ready[3]` in func (it passes in shift).
+- **Final revision: not signed off.** The first final slice (31,559 cells after synthesis) passed 28 sign-off checks, the frozen pins, pin order and outline among them, and failed its IR drop: 0.879% on VDD and 0.857% on VSS against the slice's 0.8%, at the east end of the band without M6 straps. The slice is built again with that band placed at a lower density; it is routed with 0 markers, and its ECO was still running when this commit was made. The final top was built to global route on the first slice's views (overflow 0, setup -42.4 ps before the ECO, as run I) and stopped there, since its slice views change.
 - **RTL.** One change since the freeze at e4126c5, with its report lines in
   commit 0864390: the dispatch clusters hold a stalled port through the
-  registers' data input instead of the clock gate enable.
-- **Final revision.** `eco/final.patch` and `make final-sources` build it,
-  and `REV=final` builds both levels in the base's floorplan, read from the
-  base's databases. Its bench passes on both levels' configurations. The
-  final slice is placed (31,559 cells after synthesis, 47.4% placed
-  utilization) and detail routed in that floorplan with no violation
-  (`runs/final_slice.rst`); its ECO had not finished when this commit was
-  made, and nothing of it is signed off.
+  registers' data input instead of the clock gate enable. The final revision
+  is `eco/final.patch` on a copy of it (`make final-sources`).
 
-| Target (specification) | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1,250 ps | slice +24.3 ps; top +12.3 ps (`disp_ready[3]`); flat -3.2 ps on the same input | slice sign-off run 8, top sign-off runs 5 and 6, `make flat-timing` |
-| Hold at FF, and in shift | 10 ps uncertainty | slice +2.8 ps; top +12.9 ps; flat +2.8 ps | same |
-| Fabric clock | 2,500 ps | met | top sign-off run 5 |
-| Lookups per 1,000 cycles | at least 8,000 | 8,000 | bench `test=workload`, both sign-off runs |
-| Hit latency | at most 14 cycles | 14 | bench `test=latency` |
-| Slice utilization | 50% routed | 48.2% (4,464.4 um2 of cells, 9,260.8 um2 of core less macros) | slice run 7, `make levels-check` |
-| Die area (frozen outline) | slice 11,625 um2, top 125,700 um2 | slice 11,367 um2 (134.08 x 84.78 um); top 123,023 um2 (562.5 x 218.7 um) | sign-off runs, goals |
-| Top channels | at most 10 um | 5.98 to 6.03 um between slices, 4.05 to 4.12 um to the die edge | `make levels-check` |
-| SLVT share | at most 25% of cells | slice 12.2%, top 4.8%, chip 11.3% | `make levels-check` on runs 7 and I |
-| Slice cells | 25,000 planned | 29,691 synthesized, 31,899 placed | slice run 7 |
-| Top cells, own logic | 14,000 planned | 34,558 placed, with 9,531 hold buffers | top run I |
-| Static IR drop | 0.8% slice, 1.2% top | slice 0.745% (5.2 mV); top 0.56% VDD, 0.52% VSS | slice sign-off run 8, top sign-off run 5 |
-| Power, workload | none given | slice 16.89 mW; block 143.8 mW (estimate, slices by their own runs) | slice sign-off run 8, top sign-off run 5 |
-| Clock balance at port registers | 62.5 ps | top 26.7 ps at SS (run 4: 83.1 ps); slice 29.0 ps | top sign-off run 5, slice sign-off run 8 |
-| Clock pin slew at TT | 60 ps | top 33.5 ps (run 4: 71.6 ps) | top sign-off run 5 |
-| Top clock insertion at SS | planned about 740 ps | 748.1 ps target after the tree; 697 ps mean at the port registers after routing | top run I, top sign-off run 5 |
-| Scan shift | every chain | 4 slice chains (run 7) and 36 top chains (run I) shift with no error | `make scan-slice scan-top` |
-| Global route overflow, DRC | 0 | slice 0 and 0; top 0 and 0 | slice run 7, top run I |
-| Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | mutant runs of the bench of 0e1d424 |
-| Coverage | 90% of lines and branches | 100% and 100% | sign-off runs |
+| Target (specification) | Limit | Base | Final | Source |
+|---|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C | 1,250 ps | slice +24.3 ps; top +12.3 ps (`disp_ready[3]`); flat -3.2 ps on the same input in func, +826.7 ps in shift | first slice +5.2 ps (sign-off run 1) | base: slice sign-off run 8, top sign-off run 6, `make flat-timing`; final: final slice sign-off run 1 |
+| Hold at FF | 10 ps uncertainty | slice +2.8 ps; top +12.9 ps; flat +2.8 ps in both modes | first slice +0.4 ps | same |
+| Fabric clock | 2,500 ps | met | not built | top sign-off run 6 |
+| Lookups per 1,000 cycles | at least 8,000 | 8,000 | 8,000 | bench `test=workload` in each revision's sign-off |
+| Hit latency | at most 14 cycles | 14 | 14 | bench `test=latency` |
+| Slice utilization | 50% base, about 54% final, routed | 48.2% | first slice 47.4% placed | base: `make levels-check`; final: placement report |
+| Die area (frozen outline) | slice 11,625 um2, top 125,700 um2 | slice 11,367 um2 (134.08 x 84.78 um); top 123,023 um2 (562.5 x 218.7 um) | slice 11,367 um2, frozen outline, pins and pin order unchanged | sign-off goals and frozen check |
+| Top channels | at most 10 um | 5.98 to 6.03 um between slices, 4.05 to 4.12 um to the die edge | same floorplan, not routed | `make levels-check` |
+| SLVT share | at most 25% of cells | slice 12.2%, top 4.8%, chip 11.3% | first slice 18.3% placed | `make levels-check`; final slice: placement report |
+| Slice cells | 25,000 planned, about 27,000 final | 29,691 synthesized, 31,899 placed | 31,559 synthesized (+6.3%), 30,640 placed | slice runs |
+| Top cells, own logic | 14,000 planned | 34,558 placed, with 9,531 hold buffers | trial to global route: 8,044 hold buffers after the tree | top run I, final top trial |
+| Static IR drop | 0.8% slice, 1.2% top | slice 0.745% (5.2 mV); top 0.56% VDD, 0.52% VSS | first slice 0.879% VDD, 0.857% VSS (fails) | sign-off runs |
+| Power, workload | none given | slice 16.89 mW; block 143.8 mW (estimate, slices by their own runs) | first slice 16.92 mW | sign-off runs |
+| Clock balance at port registers | 62.5 ps | top 26.7 ps at SS; slice 29.0 ps | first slice 45.7 ps | sign-off runs |
+| Clock pin slew at TT | 60 ps | top 33.5 ps; slice under 60 ps | first slice 48.9 ps | sign-off runs |
+| Top clock insertion at SS | planned about 740 ps | 748.1 ps target after the tree; 697 ps mean at the port registers after routing | trial: 744.7 ps target | top run I, final top trial |
+| Scan shift | every chain | 4 slice chains and 36 top chains | 4 slice chains (first final slice) | `make scan-slice scan-top` |
+| Global route overflow, DRC | 0 | slice 0 and 0; top 0 and 0 | slice 0 and 0 | flow runs, sign-off |
+| Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | slice 30 of 30 and 18 of 20 (survivors 96 and 99) | base: mutant runs of the bench of 0e1d424; final: slice sign-off run 1 |
+| Coverage | 90% of lines and branches | 100% and 100% | passed | sign-off runs |
 
-The four-state reset check (`make xcheck`) passed on the RTL of 0864390. The CI steps of `make ci` passed 9 of 9
-on a fresh clone of commit 4770b5f with an empty home folder, in 14.4
-minutes, beside the final slice's ECO run (12.1 minutes on 002f9d9).
+The four-state reset check (`make xcheck`) passed on the RTL of 0864390. The CI steps of `make ci` passed 9 of 9 on a fresh clone of commit aecf54a with an empty home folder, in 12.5 minutes, beside the final slice's ECO run.
 
 Open items:
 
-- `make signoff` has not run from a clean checkout in one go, so the base
-  revision is not signed off as the specification defines it.
+- `make signoff` has not run from a clean checkout in one go, so neither
+  revision is signed off as the specification defines it. On this machine
+  the base revision alone takes about 7.5 hours (slice 3, top 3, the
+  sign-off runs 1.5), and both revisions about twice that.
 - Flat timing of the hierarchy (`make flat-timing` on run I): setup -3.2 ps
-  at SS from `disp_ready[3]` into cluster 3's skid registers, where the top's
-  own sign-off reads +12.3 ps. The flat session places each port budget on
-  the register nearest the mean clock arrival of all registers, the slices'
-  included (760.5 ps against 744.9 ps in the top's run). Hold at FF passes
-  (+2.8 ps, inside a slice). The shift mode is not timed flat.
-- The top's ECO routes every signal net again, and in run I its detailed
-  route peaked at 47.7 GB of the machine's 48.3 GB (the main detailed route
-  peaked at 36.1 GB). A clean-checkout run can be stopped by the kernel here.
+  at SS in func from `disp_ready[3]` into cluster 3's skid registers, where
+  the top's own sign-off reads +12.3 ps. The flat session places each port
+  budget on the register nearest the mean clock arrival of all registers,
+  the slices' included (760.5 ps against 744.9 ps in the top's run). Hold
+  at FF passes in func, and both checks pass in shift.
+- In shift, OpenSTA passes no rising edge through a clock gate whose SE is
+  held at 1, so a session that reads the shift SDC as written leaves the
+  registers behind gates without a clock. The sign-off command times them
+  itself. The flat check moves the constant to the scan flops' SE pins.
+- The ECO routes every signal net again: 66 minutes and 47.7 GB of the
+  machine's 48.3 GB at the top (run I), 56 minutes at the slice. A reroute
+  that kept the wires of unchanged nets did not work, because the detailed
+  router reassigned every net from the incremental global route's guides
+  (`runs/closure_base.rst`, ECO reroute trial).
 - Top hold buffers: 9,217 after the tree and 314 in the ECO (run H: 8,296
-  and 1,577). Slice outputs launch about 20 ps ahead of the top's registers at
-  FF although the two are balanced at SS, and the input ports' budgets start
-  at the mean clock with no minimum delay.
-- One slice mutant survives (96, the slice's `disp_last` loaded while
-  `disp_valid` is low), which changes nothing that the interface fixes.
+  and 1,577). Slice outputs launch about 20 ps ahead of the top's registers
+  at FF although the two are balanced at SS.
+- Mutants: slice survivor 96 (the slice's `disp_last` loaded while
+  `disp_valid` is low) in both revisions, and 99 in the final revision (the
+  compactor's `group_break` enable), which we found to be equivalent. The
+  final bench gained a directed case around 99 all the same.
+- A probe of the final RTL found that a beat of another instance with no
+  survivor, between two beats of one instance, starts a new group in the
+  RTL but not in the reference model. The Interface specification supports
+  both readings, and the bench never sends it. The compactor's logic is the
+  same in the base revision, which was not simulated with this case.
 - `flow/vrs_top/outline.tcl` sizes the spine for 949 crossing wires; the plan
   now counts 965.
 - Hand-off: `make handoff` built all 28 views of the base revision (slice
   run 7, top run I) and `make handoff-check` passes; no chip-level use of
-  them has been tried.
+  them has been tried. The final revision's views wait for its routed levels.
 - The top's `[frozen]` check of the final revision starts from the base top
-  reduced to its slices (`make frozen-start`); it has not run yet.
-- The final revision is not routed or signed off at either level.
+  reduced to its slices (`make frozen-start`, built); no sign-off run has
+  compared it yet.
 
 ## Layout of the repository
 
@@ -129,12 +133,16 @@ lock,design,bench,coverage` on the slice, the slice flow through global and
 detailed placement with its stage checks, our floorplan and scan check, and
 `signoff run --early` on the placed slice and on the top's netlist.
 
-`make signoff` builds both levels to GDS, runs the sign-off command on the
-slice and then the top, and our own checks: the four-state reset check, the
-scan shift through every chain (`make scan-slice scan-top`), flat timing
-across the hierarchy at SS and FF (`make flat-timing`) and the level targets
-(`make levels-check`: utilization, channels, Vt mix). It takes several hours.
-Other targets: `make slice-place`, `make top-synth`, `make slice-views`,
+`make signoff` builds both levels of the base revision to GDS, runs the
+sign-off command on the slice and then the top, and our own checks: the
+four-state reset check, the scan shift through every chain (`make scan-slice
+scan-top`), flat timing across the hierarchy in both modes at SS and FF
+(`make flat-timing`) and the level targets (`make levels-check`:
+utilization, channels, Vt mix). It then does the same for the final revision
+(`REV=final`), built in the base's floorplan. It takes many hours. `make
+handoff` builds the hand-off views of a revision and `make handoff-check`
+checks them (doc/integration.rst). Other targets: `make slice-place`, `make
+top-synth`, `make slice-views`, `make final-sources`, `make frozen-start`,
 `make bumps` (the top's supply bumps for the sign-off, after a floorplan
 change), `make model` (Murphi models, outside CI).
 
