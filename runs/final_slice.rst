@@ -151,3 +151,100 @@ The Interface specification supports both readings ("a beat whose instance
 differs from that of the previous beat" against "a beat with no survivor ...
 has no effect beyond its transfer"). It stays open until the specification
 decides, and neither the RTL nor the model is changed.
+
+Second build: band density
+--------------------------
+
+The second final slice was built from the floorplan on with the band placed
+at 60% of the core's density (flow of 55d76da). The band's cells came down
+from about 150 to about 100 um2 in each 20 x 14 um bin after placement, and
+to 97 to 118 um2 after routing with the hold buffers.
+
+.. list-table:: First and second final slice
+   :header-rows: 1
+
+   * - Figure
+     - First
+     - Second
+   * - Hold buffers after the tree, after global route, in the ECO
+     - 829, not recorded, 331
+     - 1,130, 742, 802
+   * - Setup at global route after repair
+     - -29.3 ps
+     - -30.2 ps
+   * - Routed, before the ECO
+     - -44.4 ps, hold +3.2 ps
+     - -65.7 ps, hold +1.3 ps
+   * - ECO repair
+     - +6.4 ps
+     - +5.1 ps (39 cells resized)
+   * - Detailed routes (main, ECO)
+     - 79 and 56 minutes, 0 markers
+     - 60 and 72 minutes, 0 markers
+   * - Standard cells, routed utilization
+     - not measured
+     - 34,338, 51.3% (``make levels-check``, target about 54%)
+   * - Sign-off setup at SS
+     - +5.2 ps
+     - -19.3 ps (77 endpoints, TNS -502.1 ps)
+   * - Sign-off hold at FF
+     - +0.4 ps
+     - -2.2 ps (3 endpoints, into a tag register file's write data)
+   * - Clock pin slew at TT
+     - 48.9 ps
+     - 66.3 ps (10 of 4,842 pins, a tag bank's registers)
+   * - IR drop, VDD and VSS
+     - 0.879%, 0.857%
+     - 0.873%, 0.860%
+
+Sign-off run 2 (``--record``) failed on slack, clocks and ir::
+
+  fail setup/func/SS: -0.019278 ns (at least 0), u_steer.g_entry[6].index_q[1]$_DFF_P_/QN to u_steer.g_pick[2].instance_q[4]$_DFF_P_/D; 77 of 10132 endpoints miss, by 0.5021 ns in all
+  fail hold/func/FF: -0.002202 ns (at least 0), g_bank[0].u_tag_bank.recent_gen[2]$_DFF_P_/QN to g_bank[0].u_tag_bank.u_tag_ram.u_macro/wdata_in[34]
+  fail slew/func/TT: 66.345 ps (at most 60), g_bank[0].u_tag_bank.older_set[0]$_DFF_P_/CLK; 10 of 4842 pins over
+  fail drop/VDD: 0.87257 % (at most 0.8), 6.11 mV at clkbuf_leaf_51_clk_regs (127.44, 6.75)
+
+The lower density took the drop down in the band's middle, not at its east
+end, where the worst node is again a clock leaf buffer beside the primitive
+queue's registers:
+
+.. list-table:: Worst VDD drop in the band, second slice, by x (mV)
+   :header-rows: 1
+
+   * - Row
+     - 0-20
+     - 20-40
+     - 40-60
+     - 60-80
+     - 80-100
+     - 100-120
+     - 120-134
+   * - 0-14 um
+     - 3.30
+     - 3.10
+     - 3.32
+     - 3.81
+     - 4.37
+     - 5.76
+     - 6.11
+   * - 14-28 um
+     - 2.85
+     - 2.70
+     - 2.52
+     - 2.92
+     - 3.61
+     - 4.93
+     - 5.01
+
+So the east end's drop does not follow the band's cell area, and the
+diagnosis above was incomplete. What feeds that corner (the M5 straps below
+the primitive queue's register file and the clock leaf buffers that serve the
+primitive outputs) is the next thing to read, from the drop of each M5 and
+M6 node in ``ir/VDD.voltage.csv`` and the current of each strap in
+``ir/VDD.current.csv``. The spread of the steering logic out of the band
+also cost setup on the window's pick paths: the worst path has three wires
+of 43 to 48 ps with slews of 151 to 175 ps, and the reroute of the ECO took
+24 ps from the repair's +5.1 ps. The band density is therefore not the fix,
+and it is taken out of the flow again, which then builds the first final
+slice as before. Sign-off run 2's figures stand in ``runs/signoff.csv`` as
+recorded. Neither final slice is signed off.

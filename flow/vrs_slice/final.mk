@@ -17,12 +17,3 @@ export VRS_OUTLINE_TCL = $(VRS_FLOW)/vrs_slice/outline.tcl
 export PRE_FLOORPLAN_TCL = $(VRS_FLOW)/final/outline.tcl
 export MACRO_PLACEMENT_TCL = $(VRS_FLOW)/final/macros.tcl
 export POST_PDN_TCL = $(VRS_FLOW)/final/pins.tcl
-
-# PLACEMENT
-# The band without M6 straps is placed at a lower density
-# (flow/final/place_band.tcl). Its cells covered about 54% of its area in the
-# first final slice. At 60% of the core's 62% target they cover about 37%,
-# which takes about 30% of the current off the band's M5 straps.
-export VRS_BAND_DENSITY = 60
-export PRE_GLOBAL_PLACE_TCL = $(VRS_FLOW)/final/place_band.tcl
-export POST_GLOBAL_PLACE_TCL = $(VRS_FLOW)/final/after_global_place.tcl
