@@ -497,8 +497,7 @@ The same targets build its views with ``REV=final``, into
 ``build/handoff/final``. The slice's views of the first final slice were
 built and checked against the base: the pin order table is identical, and
 the abstract differs only in its obstruction cover, 0.306 um taller. That
-slice failed its IR drop, and the views come again from the slice that
-replaces it. The final top is not routed, so its views are not built.
+slice failed its IR drop, so its views are not final. The final top is not routed, so its views are not built.
 
 Reusing the slice alone
 =======================
@@ -598,11 +597,11 @@ list state them:
 - ``flow/vrs_top/outline.tcl`` sizes the spine for 949 crossing wires, and
   the plan now counts 965.
 - ``make signoff`` has not run from a clean checkout in one go.
-- The final revision is not signed off. Its slice is rebuilt with a lower
-  placement density in the band without M6 straps, after its first sign-off
-  read 0.879% IR drop against the slice's 0.8%. Its top was built to global
-  route on the first slice's views (overflow 0, setup -42.4 ps before the
-  ECO) and is not routed.
+- The final revision is not signed off. Its slice's first sign-off read
+  0.879% IR drop against the slice's 0.8%, at the east end of the band
+  without M6 straps, and a lower placement density in that band did not
+  lower it there. Its top was built to global route on the first slice's
+  views (overflow 0, setup -42.4 ps before the ECO) and is not routed.
 - Flat timing of the hierarchy passes in shift mode at SS and FF. It fails
   only in func at SS, as above.
 - No chip-level connection to the top's abstract, and no chip-level timing

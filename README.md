@@ -21,7 +21,8 @@ slices 0 and 1 and slices 2 and 3.
 Base revision figures come from the databases built by the flow of commit
 7169ff0 (top run I, on slice run 7 of commit 01b4648) and from the sign-off
 runs on them (`runs/closure_base.rst`). The first final slice and the final top's trial come from the flow of commit
-b1a9670, the second final slice from that of 55d76da (`runs/final_slice.rst`,
+b1a9670, which this commit's flow equals, and the second final slice from that
+of 55d76da (`runs/final_slice.rst`,
 `runs/final_top.rst`).
 
 - **Base revision: both levels pass sign-off, each in a run of its own.**
@@ -30,7 +31,16 @@ b1a9670, the second final slice from that of 55d76da (`runs/final_slice.rst`,
   specification defines it: one `make signoff` from a clean checkout has not
   run, and flat timing of the hierarchy misses setup by 3.2 ps at SS on
   `disp_ready[3]` in func (it passes in shift).
-- **Final revision: not signed off.** The first final slice (31,559 cells after synthesis) passed 28 sign-off checks, the frozen pins, pin order and outline among them, and failed its IR drop: 0.879% on VDD and 0.857% on VSS against the slice's 0.8%, at the east end of the band without M6 straps. The slice is built again with that band placed at a lower density; it is routed with 0 markers, and its ECO was still running when this commit was made. The final top was built to global route on the first slice's views (overflow 0, setup -42.4 ps before the ECO, as run I) and stopped there, since its slice views change.
+- **Final revision: not signed off.** The first final slice (31,559 cells
+  after synthesis, 0 markers after routing) passed 28 sign-off checks, the
+  frozen pins, pin order and outline among them, and failed its IR drop:
+  0.879% on VDD and 0.857% on VSS against the slice's 0.8%, at a clock leaf
+  buffer at the east end of the band without M6 straps. A second build with
+  the band placed at a lower density left the east end at 0.873% and lost
+  setup (-19.3 ps) and clock slew (66.3 ps), so it was taken out of the flow
+  again; the flow builds the first final slice. The final top was built to
+  global route on the first slice's views (overflow 0, setup -42.4 ps before
+  the ECO, as run I) and stopped there.
 - **RTL.** One change since the freeze at e4126c5, with its report lines in
   commit 0864390: the dispatch clusters hold a stalled port through the
   registers' data input instead of the clock gate enable. The final revision
@@ -43,13 +53,13 @@ b1a9670, the second final slice from that of 55d76da (`runs/final_slice.rst`,
 | Fabric clock | 2,500 ps | met | not built | top sign-off run 6 |
 | Lookups per 1,000 cycles | at least 8,000 | 8,000 | 8,000 | bench `test=workload` in each revision's sign-off |
 | Hit latency | at most 14 cycles | 14 | 14 | bench `test=latency` |
-| Slice utilization | 50% base, about 54% final, routed | 48.2% | first slice 47.4% placed | base: `make levels-check`; final: placement report |
+| Slice utilization | 50% base, about 54% final, routed | 48.2% | first slice 47.4% placed; second build 51.3% routed | base and second build: `make levels-check`; first slice: placement report |
 | Die area (frozen outline) | slice 11,625 um2, top 125,700 um2 | slice 11,367 um2 (134.08 x 84.78 um); top 123,023 um2 (562.5 x 218.7 um) | slice 11,367 um2, frozen outline, pins and pin order unchanged | sign-off goals and frozen check |
 | Top channels | at most 10 um | 5.98 to 6.03 um between slices, 4.05 to 4.12 um to the die edge | same floorplan, not routed | `make levels-check` |
 | SLVT share | at most 25% of cells | slice 12.2%, top 4.8%, chip 11.3% | first slice 18.3% placed | `make levels-check`; final slice: placement report |
 | Slice cells | 25,000 planned, about 27,000 final | 29,691 synthesized, 31,899 placed | 31,559 synthesized (+6.3%), 30,640 placed | slice runs |
 | Top cells, own logic | 14,000 planned | 34,558 placed, with 9,531 hold buffers | trial to global route: 8,044 hold buffers after the tree | top run I, final top trial |
-| Static IR drop | 0.8% slice, 1.2% top | slice 0.745% (5.2 mV); top 0.56% VDD, 0.52% VSS | first slice 0.879% VDD, 0.857% VSS (fails) | sign-off runs |
+| Static IR drop | 0.8% slice, 1.2% top | slice 0.745% (5.2 mV); top 0.56% VDD, 0.52% VSS | first slice 0.879% VDD, 0.857% VSS (fails; second build 0.873%) | sign-off runs |
 | Power, workload | none given | slice 16.89 mW; block 143.8 mW (estimate, slices by their own runs) | first slice 16.92 mW | sign-off runs |
 | Clock balance at port registers | 62.5 ps | top 26.7 ps at SS; slice 29.0 ps | first slice 45.7 ps | sign-off runs |
 | Clock pin slew at TT | 60 ps | top 33.5 ps; slice under 60 ps | first slice 48.9 ps | sign-off runs |
@@ -63,6 +73,11 @@ The four-state reset check (`make xcheck`) passed on the RTL of 0864390. The CI 
 
 Open items:
 
+- Final slice IR drop: 0.879% on VDD and 0.857% on VSS against the slice's
+  0.8% (`signoff/pending`), at the east end of the band without M6 straps.
+  Lowering the band's density did not move it there; the feed of that corner
+  is the next thing to analyse. The final top is built only to global route,
+  and nothing of the final revision is signed off.
 - `make signoff` has not run from a clean checkout in one go, so neither
   revision is signed off as the specification defines it. On this machine
   the base revision alone takes about 7.5 hours (slice 3, top 3, the
