@@ -69,7 +69,7 @@ of 55d76da (`runs/final_slice.rst`,
 | Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | slice 30 of 30 and 18 of 20 (survivors 96 and 99) | base: mutant runs of the bench of 0e1d424; final: slice sign-off run 1 |
 | Coverage | 90% of lines and branches | 100% and 100% | passed | sign-off runs |
 
-The four-state reset check (`make xcheck`) passed on the RTL of 0864390. The CI steps of `make ci` passed 9 of 9 on a fresh clone of commit aecf54a with an empty home folder, in 12.5 minutes, beside the final slice's ECO run.
+The four-state reset check (`make xcheck`) passed on the RTL of 0864390. The CI steps of `make ci` passed 9 of 9 on a fresh clone of commit afad9ae with an empty home folder, in 12.1 minutes; the commit after it changes only this sentence.
 
 Open items:
 
