@@ -22,4 +22,4 @@ slice_final_place,vrs_slice,final,3_place,31.3,0,not recorded,not recorded,not r
 slice_final_route,vrs_slice,final,5_2_route,-44.4,not recorded,3.2,not recorded,0,0,not recorded,not recorded,final_slice.rst
 slice_final_signoff_1,vrs_slice,final,6_final sign-off run 1 (FAIL: ir 0.879%),5.2,0,0.4,not recorded,0,0,4639.3,not recorded,final_slice.rst
 top_final_trial,vrs_top,final,5_1_grt (stopped; slice views to change),-42.4,-1060.7,not recorded,not recorded,0,not routed,not recorded,not recorded,final_top.rst
-slice_final_band,vrs_slice,final,6_final sign-off run 2 (FAIL: ir 0.873%, setup, hold, clock slew; band density taken out again),-19.3,-502.1,-2.2,not recorded,0,0,4752.0,51.3,final_slice.rst
+slice_final_band,vrs_slice,final,"6_final sign-off run 2 (FAIL: ir 0.873%, setup, hold, clock slew; band density taken out again)",-19.3,-502.1,-2.2,not recorded,0,0,4752.0,51.3,final_slice.rst

@@ -9,6 +9,12 @@ proc note { text } {
   puts $::report $text
 }
 
+proc level_of { name } {
+  set level top
+  regexp {^(u_slice[0-9]+)/} $name -> level
+  return $level
+}
+
 # LIBRARIES
 # One corner a session, so that no figure mixes the slow and fast corners.
 source [file join [file dirname [info script]] asap7_libraries.tcl]
@@ -87,11 +93,35 @@ if { $partial } {
 # CONSTRAINTS
 # The helper that the SDC sources propagates the clocks once it sees
 # clock_tree_built, and places each port budget on the register nearest the
-# mean clock arrival. In this flat session that mean covers the slice
-# registers too, while the top's own sign-off counts only the top's.
+# mean clock arrival. The top's budgets count from the top's registers, as in
+# its own sign-off, where a slice is a block. So the cells that take the clock
+# into each slice pass no clock while the SDC is read, and pass it again after.
+set slice_clock_inputs {}
+foreach slice $slices {
+  foreach pin [get_pins -quiet -of_objects [get_nets $slice/clk] -filter "direction == input"] {
+    if { ![get_property $pin is_hierarchical] } {
+      lappend slice_clock_inputs [get_cells -of_objects $pin]
+    }
+  }
+}
+if { [llength $slice_clock_inputs] < [llength $slices] } {
+  error "found [llength $slice_clock_inputs] cells on the clock inputs of [llength $slices] slices"
+}
+set_disable_timing $slice_clock_inputs
 set ::clock_tree_built 1
 source $::env(LEVELS_SDC)
+unset_disable_timing $slice_clock_inputs
 set_propagated_clock [all_clocks]
+set references [lsort [array names ::clock_arrival::chosen]]
+if { ![llength $references] } {
+  lappend faults "the SDC placed no port budget on a register"
+}
+foreach reference $references {
+  lassign [split $reference ,] clock pin
+  if { [level_of $pin] ne "top" } {
+    lappend faults "the port budgets of $clock count from $pin, which is not a register of the top"
+  }
+}
 
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, so the
 # shift mode's constant on scan_en would leave every register behind a gate
@@ -118,6 +148,10 @@ note "top SPEF       $::env(LEVELS_TOP_SPEF)"
 note "slice SPEF     $::env(LEVELS_SLICE_SPEF), read once for each slice"
 note "parasitics     $parasitics_note"
 note "constraints    $::env(LEVELS_SDC), clocks propagated"
+foreach reference $references {
+  lassign [split $reference ,] clock pin
+  note "budget ref     $clock from $pin"
+}
 note [format "leaf cells     %d, %d drivers without parasitics of which %d are loaded" \
   $leaf_cells $unannotated [llength $loaded_unannotated]]
 note ""
@@ -131,12 +165,6 @@ if { $worst < 0 } {
 }
 
 # Endpoints by level
-proc level_of { name } {
-  set level top
-  regexp {^(u_slice[0-9]+)/} $name -> level
-  return $level
-}
-
 set levels [concat top $slices]
 foreach level $levels {
   foreach field {endpoints unconstrained violating} {
