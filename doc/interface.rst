@@ -13,6 +13,12 @@ Per-cluster and per-channel fields are packed vectors with cluster or channel
 0 in the low bits. A field of width w for cluster c is in bits
 [w(c+1)-1:wc]. A slot is 9 bits, the block in [8:5] and the lane in [4:0].
 
+A field that travels with a valid signal is defined only in a cycle in which
+that valid is 1. This holds for the dispatch fields with ``disp_valid``,
+``prim_slot``, ``prim_last`` and ``prim_null`` with ``prim_valid``, and the
+same fields at the slice's ports. In other cycles their value is not
+specified, and the testbench does not read them.
+
 Top ports
 =========
 
@@ -399,8 +405,10 @@ Index stream
   does not, the trailing one or two indices are discarded and ERRORS counts
   one.
 - A beat with no survivor that carries ``fetch_first`` or ``fetch_last`` still
-  starts or ends its draw. A beat with no survivor that carries neither has no
-  effect beyond its transfer.
+  starts or ends its draw. A beat with no survivor that carries neither adds
+  no index, but its instance counts in the group rule above. When it differs
+  from the previous beat's, the next beat with a survivor starts a group,
+  even if that beat returns to the earlier instance.
 
 End of draw
 -----------

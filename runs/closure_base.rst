@@ -522,3 +522,90 @@ iteration of the final slice's full reroute. We stopped it after that iteration.
 nets out of the router's view (for instance as special nets whose wires come
 back after the route), which is not written. The ECO still routes every net
 again.
+
+Flat timing reference
+---------------------
+
+The func session of ``make flat-timing`` on run I's exports (top sign-off run
+6, slice sign-off run 8) had read setup -3.2 ps at SS from ``disp_ready[3]``
+into cluster 3's skid registers, where the top's own sign-off reads
++12.3 ps. The SDC places each port budget on the register nearest the mean
+clock arrival of the registers that the session sees. In the top's sign-off a
+slice is a block and only the top's registers count; in the flat session the
+37,704 slice registers counted too, and they sit later in the tree::
+
+  clk    slices     register    37704     658.2     716.6     809.4
+  clk    top        register     6528     655.5     697.2     759.8
+
+The budget of the specification counts from the top's port registers, so the
+flat session was the one that moved it. The flat session now disables the
+cells on each slice's clock input while the SDC is read, so that the chosen
+reference is a register of the top, as in sign-off. It enables them again
+before any timing is reported, and it fails if a reference lies inside a
+slice or if the SDC placed none. The new guard has not been seen to fail on a
+bad input.
+
+.. list-table:: Flat timing of run I (exports of top sign-off run 6 and slice sign-off run 8)
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Before
+     - After
+   * - func, SS, setup WNS
+     - -3.2 ps (8 endpoints, TNS -15.2 ps)
+     - +12.3 ps
+   * - func, FF, hold WNS
+     - +2.8 ps
+     - +2.8 ps
+   * - shift, SS, setup WNS
+     - +826.7 ps
+     - +826.7 ps
+   * - shift, FF, hold WNS
+     - +2.8 ps
+     - +2.8 ps
+
+All four sessions pass. The func setup figure and its path now equal the
+top's own sign-off result. The boundary skew table is unchanged; its largest
+figures are slices 6 and 7, whose registers run 61.0 and 59.5 ps after the
+top's registers on their ports, against the bound of 62.5 ps.
+
+Mutant 96
+---------
+
+Survivor 96 holds the load enable of the wave batcher's dispatch output
+register for ``disp_last`` at 1, so ``disp_last`` takes ``read_last`` in
+every cycle. ``read_last`` changes only in the cycle after a ``send``, which
+is the cycle in which ``read_valid`` is 1, and the register then loads in both
+designs. The only other change of ``read_last`` is a ``send`` in the first
+cycle of a core reset, whose ``read_valid`` the reset clears. Then the mutant
+loads ``disp_last`` while ``disp_valid`` is 0, and the next lane loads it
+again before ``disp_valid`` rises. So the mutant differs from the RTL only in
+cycles in which ``disp_valid`` is 0, and we take it as equivalent at the
+slice's ports. The Interface specification now states that a field which
+travels with a valid signal is defined only in a cycle in which that valid
+is 1. No bench change can catch the mutant without reading a field in such a
+cycle, so none was made.
+
+Empty beat of another instance
+------------------------------
+
+A probe of the final RTL had found a stream that the bench never sends, on
+which the RTL and the reference model differed: a beat of instance 1 with
+seven indices and ``fetch_first``, a beat of instance 2 with no survivor, and
+a beat of instance 1 with five indices and ``fetch_last``. The compactor
+keeps an instance change of a dropped beat for the next kept beat, so the RTL
+starts a group there (3 triangles, 1 null transfer, 2 errors); the model
+dropped the beat before its group rule (4 triangles, no error). The Interface
+specification supported both readings. It now decides for the RTL's: a beat
+with no survivor adds no index, but its instance counts in the group rule,
+and when it changes the instance the next kept beat starts a group. The
+model follows, and ``test=culled`` sends the stream above on every stream in
+both revisions. The RTL is unchanged.
+
+Both benches pass (``signoff run ... --only bench``: base 15 of 15 in 248 s,
+final 15 of 15 in 271 s). The directed part of ``test=culled`` now counts 40
+errors, 16 more than before, two for each stream's new case. The same bench
+with the earlier model, built by hand from the sign-off's build command, fails
+``test=culled`` at the new case::
+
+  BENCH FAIL cycle 222: channel 1: transfer with null 1 last 1 where null 0 last 1 was due (indices 16777224 16777236 16777242)
