@@ -280,16 +280,15 @@ with the same testbench (``+revision=1``).
        ``fetch_last``) has (13,14,15). The plan's S1 compares C with B, and
        the interface says that a dropped beat has no effect.
      - medium
-     - None in the final revision, which keeps the base revision's S1. The
-       RTL loads the previous instance on every beat and holds a group start
-       seen on a dropped beat, which gives the expected output here (by
-       reading of the RTL). The reference model ignores a dropped beat, so
-       for instances 0, 1 (dropped) and 0 the RTL starts a group at the third
-       beat and the model does not, and the interface allows both readings.
-       The base revision is frozen, so the rewording and the model wait for
-       a change of it.
-     - not covered: the testbench never lets a change of instance ride on a
-       dropped beat
+     - No RTL change in either revision. The RTL loads the previous instance
+       on every beat and holds a group start seen on a dropped beat, which
+       gives the expected output here. The interface now says that a dropped
+       beat's instance counts in the group rule, so for instances 0, 1
+       (dropped) and 0 the third beat starts a group, and the reference model
+       follows it.
+     - ``test=culled``, both revisions: on every stream, instance 1 with
+       seven indices, a dropped beat of instance 2, then instance 1 with five
+       indices (two errors counted); the earlier model fails it
    * - F5
      - The plan counted three 2-input levels for the 31-bit tag compare,
        where 31 bits need five and 47 need six. Read as one tree, the final
