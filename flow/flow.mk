@@ -162,9 +162,11 @@ $$($(3)_BUILD)/stamps/eco.hash: $$($(3)_RESULTS)/5_2_route.odb flow-always
 $$($(3)_RESULTS)/5_route.odb: $$($(3)_BUILD)/stamps/eco.hash
 	$$(call orfs,$(2)) do-5_3_fillcell do-5_route do-5_route.sdc
 
+# In the final revision the finish can close the last setup misses by
+# threshold swaps (VRS_VT_SETUP_MARGIN in the level's final.mk).
 $$($(3)_BUILD)/stamps/final.hash: $$($(3)_RESULTS)/5_route.odb flow-always
 	@$$(call stamp,$$($(3)_CONFIG),LIBRARIES|FINISH,$$($(3)_RESULTS)/5_route.odb $$($(3)_RESULTS)/5_route.sdc \
-	  $$(wildcard $$(FLOW_DIR)/$(2)/mesh_resistance.tcl))
+	  $$(wildcard $$(FLOW_DIR)/$(2)/mesh_resistance.tcl) $$(if $$(FLOW_FINAL),$$(FLOW_DIR)/scripts/vt_swap.tcl $$(FLOW_DIR)/scripts/extract_routed.tcl))
 
 $$($(3)_RESULTS)/6_final.gds: $$($(3)_BUILD)/stamps/final.hash
 	$$(call orfs,$(2)) do-finish do-gds

@@ -17,3 +17,15 @@ export VRS_OUTLINE_TCL = $(VRS_FLOW)/vrs_slice/outline.tcl
 export PRE_FLOORPLAN_TCL = $(VRS_FLOW)/final/outline.tcl
 export MACRO_PLACEMENT_TCL = $(VRS_FLOW)/final/macros.tcl
 export POST_PDN_TCL = $(VRS_FLOW)/final/pins.tcl
+
+# FINISH
+# Setup misses left after the ECO's reroute are closed by threshold swaps on
+# the routed database, which keep every wire (flow/scripts/vt_swap.tcl).
+export VRS_VT_SETUP_MARGIN = 5
+export POST_DENSITY_FILL_TCL = $(VRS_FLOW)/scripts/vt_swap.tcl
+
+# PLACEMENT
+# Registers that serve no port are kept out of the band without M6 straps
+# (flow/final/band_registers.tcl).
+export VRS_BAND_FREE_REGISTERS = u_prim_queue.flight_* u_prim_queue.held_count*
+export POST_GLOBAL_PLACE_TCL = $(VRS_FLOW)/final/band_registers.tcl
