@@ -494,10 +494,13 @@ revision. For the chip the differences are the ID register, which reads
 (Interface specification, Reuse).
 
 The same targets build its views with ``REV=final``, into
-``build/handoff/final``. The slice's views of the first final slice were
-built and checked against the base: the pin order table is identical, and
-the abstract differs only in its obstruction cover, 0.306 um taller. That
-slice failed its IR drop, so its views are not final. The final top is not routed, so its views are not built.
+``build/handoff/final``. The final slice that passed sign-off (run 4 of its
+configuration) has its abstract and timing models built by ``make
+slice-views REV=final``. Its pin shapes are those of the base, and the
+abstract differs only in its obstruction cover, which reaches 84.371 um
+instead of 83.831 um of the 84.78 um height. Its hand-off set has not been
+built again since the first final slice, and the final top is not routed,
+so the top's views are not built.
 
 Reusing the slice alone
 =======================
@@ -587,22 +590,18 @@ list state them:
 - The top has not been signed off by one ``make signoff`` from a clean
   checkout, which the specification requires. Top sign-off run 5 on run I
   passed every check in a run of its own.
-- Flat timing of run I (``make flat-timing``): setup -3.2 ps at SS from
-  ``disp_ready[3]`` into cluster 3's skid registers, where the top's own
-  sign-off reads +12.3 ps. The flat session places the port budget on the
-  register nearest the mean clock arrival of all registers, the slices'
-  included. Hold at FF passes. The ``disp_ready`` inputs have about 12 ps of
-  margin inside their 600 ps budget.
+- Flat timing of run I (``make flat-timing``) passes in both modes. The
+  ``disp_ready`` inputs have 12.3 ps of margin inside their 600 ps budget at
+  SS, and the top's registers on the ports of slices 6 and 7 run 61.0 and
+  59.5 ps ahead of the slices' own port registers, against a bound of
+  62.5 ps.
 - The top's ECO routes every signal net again and peaked at 47.7 GB in run I.
 - ``flow/vrs_top/outline.tcl`` sizes the spine for 949 crossing wires, and
   the plan now counts 965.
 - ``make signoff`` has not run from a clean checkout in one go.
-- The final revision is not signed off. Its slice's first sign-off read
-  0.879% IR drop against the slice's 0.8%, at the east end of the band
-  without M6 straps, and a lower placement density in that band did not
-  lower it there. Its top was built to global route on the first slice's
-  views (overflow 0, setup -42.4 ps before the ECO) and is not routed.
-- Flat timing of the hierarchy passes in shift mode at SS and FF. It fails
-  only in func at SS, as above.
+- The final revision is not signed off. Its slice passes sign-off (run 4)
+  with thin margins: 0.79% VSS drop against 0.8%, clock pin slew 58.6 ps
+  against 60 ps and hold +1.2 ps at FF. Its top had reached detailed
+  routing on that slice's views and has no sign-off run.
 - No chip-level connection to the top's abstract, and no chip-level timing
   with the top's models, has been tried.

@@ -248,3 +248,133 @@ of 43 to 48 ps with slews of 151 to 175 ps, and the reroute of the ECO took
 and it is taken out of the flow again, which then builds the first final
 slice as before. Sign-off run 2's figures stand in ``runs/signoff.csv`` as
 recorded. Neither final slice is signed off.
+
+Third build: registers out of the band
+--------------------------------------
+
+The current of each M5 strap in the first build's ``ir/VDD.current.csv``
+showed where the band's load sits. At the band's north edge (y = 27 um) the
+straps east of x = 100 um carried 0.11 to 0.12 mA, twice the 0.06 mA of the
+west half, and 12 um further south they all carried about 0.035 mA. So the
+extra drop came from the band's upper rows at the east end. Summing the
+sign-off's power per instance by place found the load there::
+
+  u_prim_queue.flight_block[]      168 registers  0.156 mW  (all of them in the band's east end)
+  u_prim_queue.held_count[]         68 registers  0.068 mW  (of 144)
+
+These are the in-flight FIFO and the held counters of the primitive queue.
+Their entries are under 16 bits, so they run on the free-running clock, and
+global placement pulls them toward the primitive pins although they serve
+no port. The base slice has them in the same place; its drop was 0.745%.
+Moving the 216 of them that lay in the band 16.2 um north in a copy of the
+routed database, with the sign-off's own power per instance and its IR
+script, gave 0.61% instead of 0.879% on VDD, without moving a clock buffer.
+
+The final slice's flow now reflects every register of the primitive queue's
+``flight_*`` and ``held_count*`` that lies in the band about the band's north
+edge after global placement (``flow/final/band_registers.tcl``, 255
+registers), before the scan chains are stitched and the cells legalized.
+The clock tree then follows them. The grid, the pins and the floorplan are
+unchanged.
+
+.. list-table:: First and third final slice
+   :header-rows: 1
+
+   * - Figure
+     - First
+     - Third
+   * - Hold buffers after the tree, in the ECO
+     - 829, 331
+     - 794, 278
+   * - Routed, before the ECO
+     - -44.4 ps, hold +3.2 ps
+     - -9.5 ps, hold +0.7 ps
+   * - ECO repair (flow estimate)
+     - +6.4 ps
+     - +5.1 ps
+   * - Detailed routes (main, ECO)
+     - 79 and 56 minutes, 0 markers
+     - 52 and 54 minutes, 0 markers
+   * - IR drop, VDD and VSS (sign-off)
+     - 0.879%, 0.857%
+     - 0.56%, 0.79%
+   * - Setup at SS (sign-off)
+     - +5.2 ps
+     - -10.3 ps (run 3), +11.3 ps after the threshold swaps (run 4)
+
+Sign-off run 3 (``--record``) passed the IR drop and failed only setup::
+
+  fail setup/func/SS: -0.010292 ns (at least 0), u_steer.g_pick[0].index_q[3]$_DFF_P_/QN to g_bank[0].u_tag_bank.tag_valid[94]$_SDFF_PN0_/D; 30 of 10132 endpoints miss, by 0.1692 ns in all
+
+The VSS figure of 0.79% is close to the share, and it lies elsewhere: at a
+clock buffer at (94.9, 48.1 um), in the row just below the halo of tag banks
+2 and 3. The VSS rail on that row's edge has no via to the straps for about
+22 um under the macro halo, and the clock tree placed three delay buffers and
+a level-3 buffer in that row. The first build read 2.9 mV there. This is
+listed as a weakness of the placement below the macros.
+
+Threshold swaps
+---------------
+
+The ECO's repair reached +5.1 ps on the routed database, and its full
+reroute took 15.4 ps of it (the first build lost 1.2 ps). The worst path is
+the S3 loop from the lookup register through a fanout-74 buffer net to a tag
+valid bit. A second ECO with a larger margin would route every net again.
+Instead the finish of the final slice now swaps cells of the failing paths
+to a faster threshold flavour of the same cell (``flow/scripts/vt_swap.tcl``,
+``VRS_VT_SETUP_MARGIN = 5``): R to L or L to SL, registers, clock gates and
+clock paths untouched. The flavours share footprint and pins, so no wire
+changes, and the extraction is the sign-off's own: the flow read -10.3 ps
+before the swaps, as sign-off run 3 did::
+
+  [INFO FLW-1051] VT swap round 1: 57 cells to a faster flavour, setup before -10.3 ps.
+  [INFO FLW-1052] VT swap: 57 cells in all, setup 11.3 ps, hold 1.2 ps, 6073 SLVT cells.
+
+The first version extracted the parasitics in the finish's own session.
+Extraction orders the wires of the database it runs on and drops the
+router's patch shapes, and the written DEF had lost all 63,713 patches.
+Extraction now runs in a session of its own on the routed database read from
+disk (``flow/scripts/extract_routed.tcl``), and the final DEF holds the
+patches again.
+
+Sign-off run 4
+--------------
+
+Sign-off run 4 (``--record``) of ``signoff/vrs_slice_final.toml`` gave
+SIGNOFF PASS with 29 checks, the frozen pins, pin order and outline among
+them.
+
+.. list-table:: Final slice, sign-off run 4
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Setup WNS, func
+     - +11.3 ps
+     - +236.6 ps
+     - +343.7 ps
+   * - Hold WNS, func
+     - +26.7 ps
+     - +11.7 ps
+     - +1.2 ps
+   * - Setup WNS, shift
+     - +6,233.0 ps
+     - +6,309.9 ps
+     - +6,350.2 ps
+
+Setup TNS is 0 in both modes. Other figures: port register skew 44.8 ps
+(limit 62.5 ps), clock pin slew 58.6 ps at TT (limit 60 ps), power
+16.92 mW, IR drop 0.56% on VDD (3.89 mV) and 0.79% on VSS (5.53 mV), mutants
+100% and 90% of control (survivors 96 and 99, both taken as equivalent),
+line and branch coverage 100%, DRC 0 judged markers (13,947 in the 15 rules
+that stock blocks break too). Our own checks on the same database:
+``make scan-slice REV=final`` passed the four chains (1,210 and 1,211
+flops), and ``make levels-check REV=final`` with the base top as the top
+gave the slice 50.0% routed utilization (32,755 cells, 4,633.5 um2) and
+18.5% SLVT. The plan's figure of about 54% is not reached, since the final
+netlist grew 6.2% in cell area, not 8%.
+
+The clock pin slew of 58.6 ps leaves 1.4 ps, and the VSS drop 0.07 mV; both
+are listed as thin margins.

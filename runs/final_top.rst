@@ -55,3 +55,35 @@ adds nothing that the base top did not meet, so the final top is expected to
 close by the same flow once the slice is final. It has not been routed, and
 the frozen start (``make frozen-start``, 8 slices kept and 121,291 cells
 taken out of run I) has not yet been compared by a sign-off run.
+
+First run on the final slice's views
+------------------------------------
+
+Once the third final slice passed sign-off (run 4 in ``runs/final_slice.rst``),
+``make REV=final top-final`` started from its views. The stages to global
+route took 14 minutes, since the top's synthesis was unchanged.
+
+.. list-table:: Final top against run I at global route
+   :header-rows: 1
+
+   * - Figure
+     - Run I (base)
+     - Final, first run
+   * - Slice insertion delay from the slow model
+     - 314.8 ps
+     - 314.3 ps
+   * - Clock target at SS
+     - 748.1 ps
+     - 754.8 ps
+   * - Hold buffers after the tree
+     - 9,217
+     - 8,395
+   * - Global route overflow
+     - 0
+     - 0
+   * - Setup at SS after global route
+     - -43.2 ps
+     - -44.4 ps, TNS -874.8 ps
+
+Its detailed route started at once. At the time of this record the final top
+has not finished its ECO, and it has no sign-off run.

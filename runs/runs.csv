@@ -23,3 +23,7 @@ slice_final_route,vrs_slice,final,5_2_route,-44.4,not recorded,3.2,not recorded,
 slice_final_signoff_1,vrs_slice,final,6_final sign-off run 1 (FAIL: ir 0.879%),5.2,0,0.4,not recorded,0,0,4639.3,not recorded,final_slice.rst
 top_final_trial,vrs_top,final,5_1_grt (stopped; slice views to change),-42.4,-1060.7,not recorded,not recorded,0,not routed,not recorded,not recorded,final_top.rst
 slice_final_band,vrs_slice,final,"6_final sign-off run 2 (FAIL: ir 0.873%, setup, hold, clock slew; band density taken out again)",-19.3,-502.1,-2.2,not recorded,0,0,4752.0,51.3,final_slice.rst
+slice_final_band_registers,vrs_slice,final,5_2_route (registers out of the band),-9.5,not recorded,0.7,not recorded,0,0,not recorded,not recorded,final_slice.rst
+slice_final_signoff_3,vrs_slice,final,6_final sign-off run 3 (FAIL: setup -10.3 ps; ir passes),-10.3,-169.2,1.2,not recorded,0,0,4633.5,50.0,final_slice.rst
+slice_final_signoff_4,vrs_slice,final,6_final with threshold swaps; sign-off run 4 (SIGNOFF PASS),11.3,0,1.2,not recorded,0,0,4633.5,50.0,final_slice.rst
+top_final_1,vrs_top,final,5_1_grt on the third final slice's views,-44.4,-874.8,not recorded,not recorded,0,not routed,not recorded,not recorded,final_top.rst

@@ -15,18 +15,18 @@ vrs_slice-base,timed_endpoints,19838
 vrs_slice-base,wire_length_um,210455
 vrs_slice-final,bench_hit_latency_cycles,14
 vrs_slice-final,bench_lookups_per_kcycle,8000
-vrs_slice-final,cell_area_um2,4751.97
+vrs_slice-final,cell_area_um2,4633.49
 vrs_slice-final,core_area_um2,10899.4
 vrs_slice-final,die_area_um2,11367.5
 vrs_slice-final,excepted_endpoints,0
 vrs_slice-final,exceptions,2
-vrs_slice-final,hold_slack_ns,-0.002202
+vrs_slice-final,hold_slack_ns,0.001198
 vrs_slice-final,period_ns,1.25
-vrs_slice-final,power_mw,16.9878
-vrs_slice-final,setup_slack_ns,-0.019278
+vrs_slice-final,power_mw,16.918
+vrs_slice-final,setup_slack_ns,0.01132
 vrs_slice-final,synth_cells,31559
 vrs_slice-final,timed_endpoints,20482
-vrs_slice-final,wire_length_um,259113
+vrs_slice-final,wire_length_um,248817
 vrs_top-base,bench_hit_latency_cycles,14
 vrs_top-base,bench_lookups_per_kcycle,8000
 vrs_top-base,cell_area_um2,5153.45

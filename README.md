@@ -20,27 +20,26 @@ slices 0 and 1 and slices 2 and 3.
 
 Base revision figures come from the databases built by the flow of commit
 7169ff0 (top run I, on slice run 7 of commit 01b4648) and from the sign-off
-runs on them (`runs/closure_base.rst`). The first final slice and the final top's trial come from the flow of commit
-b1a9670, which this commit's flow equals, and the second final slice from that
-of 55d76da (`runs/final_slice.rst`,
-`runs/final_top.rst`).
+runs on them (`runs/closure_base.rst`). The final slice comes from the flow
+of commit 092ad64, which this commit's flow equals, and from its sign-off
+run 4 (`runs/final_slice.rst`); the final top's first run is recorded in
+`runs/final_top.rst`.
 
-- **Base revision: both levels pass sign-off, each in a run of its own.**
-  Slice sign-off run 8 gives SIGNOFF PASS, and top sign-off run 6 on run I
-  gives SIGNOFF PASS with `--record` (29 checks). It is not signed off as the
-  specification defines it: one `make signoff` from a clean checkout has not
-  run, and flat timing of the hierarchy misses setup by 3.2 ps at SS on
-  `disp_ready[3]` in func (it passes in shift).
-- **Final revision: not signed off.** The first final slice (31,559 cells
-  after synthesis, 0 markers after routing) passed 28 sign-off checks, the
-  frozen pins, pin order and outline among them, and failed its IR drop:
-  0.879% on VDD and 0.857% on VSS against the slice's 0.8%, at a clock leaf
-  buffer at the east end of the band without M6 straps. A second build with
-  the band placed at a lower density left the east end at 0.873% and lost
-  setup (-19.3 ps) and clock slew (66.3 ps), so it was taken out of the flow
-  again; the flow builds the first final slice. The final top was built to
-  global route on the first slice's views (overflow 0, setup -42.4 ps before
-  the ECO, as run I) and stopped there.
+- **Base revision: both levels pass sign-off, each in a run of its own, and
+  every own check passes on them.** Slice sign-off run 8 gives SIGNOFF PASS,
+  and top sign-off run 6 on run I gives SIGNOFF PASS with `--record` (29
+  checks). Flat timing of the hierarchy passes in both modes (setup +12.3 ps
+  at SS, hold +2.8 ps at FF in func). It is not signed off as the
+  specification defines it, because one `make signoff` from a clean checkout
+  has not run.
+- **Final revision: the slice passes sign-off; the top does not yet.** The
+  final slice, built in the base's frozen floorplan with its in-flight
+  registers kept out of the M6-free band and its last setup misses closed by
+  threshold swaps on the routed database, gives SIGNOFF PASS in sign-off run
+  4 (29 checks, the frozen pins, pin order and outline among them). The
+  final top has been built to global route on its views (overflow 0, setup
+  -44.4 ps before the ECO, as run I) and was in detailed routing when this
+  commit was made. Nothing of the final top is signed off.
 - **RTL.** One change since the freeze at e4126c5, with its report lines in
   commit 0864390: the dispatch clusters hold a stalled port through the
   registers' data input instead of the clock gate enable. The final revision
@@ -48,75 +47,75 @@ of 55d76da (`runs/final_slice.rst`,
 
 | Target (specification) | Limit | Base | Final | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1,250 ps | slice +24.3 ps; top +12.3 ps (`disp_ready[3]`); flat -3.2 ps on the same input in func, +826.7 ps in shift | first slice +5.2 ps (sign-off run 1) | base: slice sign-off run 8, top sign-off run 6, `make flat-timing`; final: final slice sign-off run 1 |
-| Hold at FF | 10 ps uncertainty | slice +2.8 ps; top +12.9 ps; flat +2.8 ps in both modes | first slice +0.4 ps | same |
-| Fabric clock | 2,500 ps | met | not built | top sign-off run 6 |
+| Core clock, setup at SS 0.63 V 100 C | 1,250 ps | slice +24.3 ps; top +12.3 ps (`disp_ready[3]`); flat +12.3 ps in func, +826.7 ps in shift | slice +11.3 ps | base: slice sign-off run 8, top sign-off run 6, `make flat-timing`; final: final slice sign-off run 4 |
+| Hold at FF | 10 ps uncertainty | slice +2.8 ps; top +12.9 ps; flat +2.8 ps in both modes | slice +1.2 ps | same |
+| Fabric clock | 2,500 ps | met | top not routed | top sign-off run 6 |
 | Lookups per 1,000 cycles | at least 8,000 | 8,000 | 8,000 | bench `test=workload` in each revision's sign-off |
 | Hit latency | at most 14 cycles | 14 | 14 | bench `test=latency` |
-| Slice utilization | 50% base, about 54% final, routed | 48.2% | first slice 47.4% placed; second build 51.3% routed | base and second build: `make levels-check`; first slice: placement report |
+| Slice utilization | 50% base, about 54% final, routed | 48.2% | 50.0% | `make levels-check` (final: slice of run 4's database, with the base top) |
 | Die area (frozen outline) | slice 11,625 um2, top 125,700 um2 | slice 11,367 um2 (134.08 x 84.78 um); top 123,023 um2 (562.5 x 218.7 um) | slice 11,367 um2, frozen outline, pins and pin order unchanged | sign-off goals and frozen check |
 | Top channels | at most 10 um | 5.98 to 6.03 um between slices, 4.05 to 4.12 um to the die edge | same floorplan, not routed | `make levels-check` |
-| SLVT share | at most 25% of cells | slice 12.2%, top 4.8%, chip 11.3% | first slice 18.3% placed | `make levels-check`; final slice: placement report |
-| Slice cells | 25,000 planned, about 27,000 final | 29,691 synthesized, 31,899 placed | 31,559 synthesized (+6.3%), 30,640 placed | slice runs |
-| Top cells, own logic | 14,000 planned | 34,558 placed, with 9,531 hold buffers | trial to global route: 8,044 hold buffers after the tree | top run I, final top trial |
-| Static IR drop | 0.8% slice, 1.2% top | slice 0.745% (5.2 mV); top 0.56% VDD, 0.52% VSS | first slice 0.879% VDD, 0.857% VSS (fails; second build 0.873%) | sign-off runs |
-| Power, workload | none given | slice 16.89 mW; block 143.8 mW (estimate, slices by their own runs) | first slice 16.92 mW | sign-off runs |
-| Clock balance at port registers | 62.5 ps | top 26.7 ps at SS; slice 29.0 ps | first slice 45.7 ps | sign-off runs |
-| Clock pin slew at TT | 60 ps | top 33.5 ps; slice under 60 ps | first slice 48.9 ps | sign-off runs |
-| Top clock insertion at SS | planned about 740 ps | 748.1 ps target after the tree; 697 ps mean at the port registers after routing | trial: 744.7 ps target | top run I, final top trial |
-| Scan shift | every chain | 4 slice chains and 36 top chains | 4 slice chains (first final slice) | `make scan-slice scan-top` |
-| Global route overflow, DRC | 0 | slice 0 and 0; top 0 and 0 | slice 0 and 0 | flow runs, sign-off |
-| Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | slice 30 of 30 and 18 of 20 (survivors 96 and 99) | base: mutant runs of the bench of 0e1d424; final: slice sign-off run 1 |
-| Coverage | 90% of lines and branches | 100% and 100% | passed | sign-off runs |
+| SLVT share | at most 25% of cells | slice 12.2%, top 4.8%, chip 11.3% | slice 18.5% | `make levels-check` |
+| Slice cells | 25,000 planned, about 27,000 final | 29,691 synthesized, 31,899 placed | 31,559 synthesized (+6.3%), 32,755 routed | slice runs, sign-off |
+| Top cells, own logic | 14,000 planned | 34,558 placed, with 9,531 hold buffers | 8,395 hold buffers after the tree, not routed | top run I, final top's first run |
+| Static IR drop | 0.8% slice, 1.2% top | slice 0.745% (5.2 mV); top 0.56% VDD, 0.52% VSS | slice 0.56% VDD (3.89 mV), 0.79% VSS (5.53 mV) | sign-off runs |
+| Power, workload | none given | slice 16.89 mW; block 143.8 mW (estimate, slices by their own runs) | slice 16.92 mW | sign-off runs |
+| Clock balance at port registers | 62.5 ps | top 26.7 ps at SS; slice 29.0 ps | slice 44.8 ps | sign-off runs |
+| Clock pin slew at TT | 60 ps | top 33.5 ps; slice under 60 ps | slice 58.6 ps | sign-off runs |
+| Top clock insertion at SS | planned about 740 ps | 748.1 ps target after the tree; 697 ps mean at the port registers after routing | 754.8 ps target after the tree | top run I, final top's first run |
+| Scan shift | every chain | 4 slice chains and 36 top chains | 4 slice chains | `make scan-slice scan-top` |
+| Global route overflow, DRC | 0 | slice 0 and 0; top 0 and 0 | slice 0 and 0; top overflow 0 | flow runs, sign-off |
+| Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | slice 30 of 30 and 18 of 20 (survivors 96 and 99, both taken as equivalent) | base: mutant runs of the bench of 0e1d424; final: slice sign-off run 4 |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off runs |
 
-The four-state reset check (`make xcheck`) passed on the RTL of 0864390. The CI steps of `make ci` passed 9 of 9 on a fresh clone of commit afad9ae with an empty home folder, in 12.1 minutes; the commit after it changes only this sentence.
+The four-state reset check (`make xcheck`) passed on the RTL of 0864390. The CI steps of `make ci` passed 9 of 9 on a fresh clone of commit 4b456bd with an empty home folder, in 12.8 minutes.
 
 Open items:
 
-- Final slice IR drop: 0.879% on VDD and 0.857% on VSS against the slice's
-  0.8% (`signoff/pending`), at the east end of the band without M6 straps.
-  Lowering the band's density did not move it there; the feed of that corner
-  is the next thing to analyse. The final top is built only to global route,
-  and nothing of the final revision is signed off.
+- Final top: routing, ECO and sign-off with `signoff/vrs_top_final.toml`,
+  then its scan shift, flat timing and level checks. Its frozen start (`make
+  frozen-start`) has not been compared by a sign-off run.
 - `make signoff` has not run from a clean checkout in one go, so neither
   revision is signed off as the specification defines it. On this machine
   the base revision alone takes about 7.5 hours (slice 3, top 3, the
-  sign-off runs 1.5), and both revisions about twice that.
-- Flat timing of the hierarchy (`make flat-timing` on run I): setup -3.2 ps
-  at SS in func from `disp_ready[3]` into cluster 3's skid registers, where
-  the top's own sign-off reads +12.3 ps. The flat session places each port
-  budget on the register nearest the mean clock arrival of all registers,
-  the slices' included (760.5 ps against 744.9 ps in the top's run). Hold
-  at FF passes in func, and both checks pass in shift.
+  sign-off runs 1.5), and both revisions about twice that, which is more
+  than one working session here.
+- Thin margins of the final slice (sign-off run 4): VSS drop 5.53 mV against
+  5.6 mV, clock pin slew 58.6 ps against 60 ps, hold +1.2 ps at FF. The VSS
+  figure sits in the row below the halo of tag banks 2 and 3, whose VSS rail
+  has no via to the straps for about 22 um and where the clock tree placed
+  three delay buffers.
+- The final slice reaches 50.0% routed utilization, not the plan's about
+  54%, because its netlist grew 6.2% in cell area rather than 8%.
 - In shift, OpenSTA passes no rising edge through a clock gate whose SE is
   held at 1, so a session that reads the shift SDC as written leaves the
   registers behind gates without a clock. The sign-off command times them
   itself. The flat check moves the constant to the scan flops' SE pins.
 - The ECO routes every signal net again: 66 minutes and 47.7 GB of the
-  machine's 48.3 GB at the top (run I), 56 minutes at the slice. A reroute
+  machine's 48.3 GB at the top (run I), 54 minutes at the slice. A reroute
   that kept the wires of unchanged nets did not work, because the detailed
   router reassigned every net from the incremental global route's guides
   (`runs/closure_base.rst`, ECO reroute trial).
 - Top hold buffers: 9,217 after the tree and 314 in the ECO (run H: 8,296
   and 1,577). Slice outputs launch about 20 ps ahead of the top's registers
   at FF although the two are balanced at SS.
-- Mutants: slice survivor 96 (the slice's `disp_last` loaded while
-  `disp_valid` is low) in both revisions, and 99 in the final revision (the
-  compactor's `group_break` enable), which we found to be equivalent. The
-  final bench gained a directed case around 99 all the same.
-- A probe of the final RTL found that a beat of another instance with no
-  survivor, between two beats of one instance, starts a new group in the
-  RTL but not in the reference model. The Interface specification supports
-  both readings, and the bench never sends it. The compactor's logic is the
-  same in the base revision, which was not simulated with this case.
+- Mutants 96 (the slice's `disp_last` loaded while `disp_valid` is low) and
+  99 (the compactor's `group_break` enable, final revision) survive. We found
+  both equivalent at the slice's ports, and the Interface specification now
+  states that a field travelling with a valid is defined only while the
+  valid is 1.
 - `flow/vrs_top/outline.tcl` sizes the spine for 949 crossing wires; the plan
   now counts 965.
+- Code repeated between files that the base's build stamps cover, so that
+  sharing it would rebuild the signed-off base: the spine bounds in
+  `flow/vrs_top/port_registers.tcl` and `long_wires.tcl`, the leaf search in
+  `flow/scripts/after_clock_tree.tcl` and `routed_eco.tcl`, and the band edge
+  in `flow/vrs_slice/abstract.tcl` and `flow/final/band_registers.tcl`.
+- The flat check's new guard (the port budgets must count from a register of
+  the top) has not been seen to fail on a bad input.
 - Hand-off: `make handoff` built all 28 views of the base revision (slice
   run 7, top run I) and `make handoff-check` passes; no chip-level use of
-  them has been tried. The final revision's views wait for its routed levels.
-- The top's `[frozen]` check of the final revision starts from the base top
-  reduced to its slices (`make frozen-start`, built); no sign-off run has
-  compared it yet.
+  them has been tried. The final revision's views wait for its routed top.
 
 ## Layout of the repository
 
