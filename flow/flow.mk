@@ -173,10 +173,11 @@ $$($(3)_RESULTS)/6_final.gds: $$($(3)_BUILD)/stamps/final.hash
 
 $$($(3)_RESULTS)/6_final.odb $$($(3)_RESULTS)/6_final.spef $$($(3)_RESULTS)/6_final.v: $$($(3)_RESULTS)/6_final.gds
 
+# Each revision has its own picture.
 .PHONY: $(1)-routed-image
-$(1)-routed-image: $$(FLOW_BUILD)/flow/$(2)_routed.png
+$(1)-routed-image: $$(FLOW_BUILD)/flow/$(2)$$(if $$(FLOW_FINAL),_final)_routed.png
 
-$$(FLOW_BUILD)/flow/$(2)_routed.png: $$($(3)_BUILD)/stamps/final.hash $$(FLOW_DIR)/scripts/layout_image.tcl
+$$(FLOW_BUILD)/flow/$(2)$$(if $$(FLOW_FINAL),_final)_routed.png: $$($(3)_BUILD)/stamps/final.hash $$(FLOW_DIR)/scripts/layout_image.tcl
 	mkdir -p $$(dir $$@) && $$(call orfs_run,$(2),flow/scripts/layout_image.tcl,6_final.odb) IMAGE_FILE=$$@
 endef
 

@@ -378,3 +378,8 @@ netlist grew 6.2% in cell area, not 8%.
 
 The clock pin slew of 58.6 ps leaves 1.4 ps, and the VSS drop 0.07 mV; both
 are listed as thin margins.
+
+The picture of the routed final slice (``runs/vrs_slice_final_routed.png``)
+is written by ``make slice-routed-image REV=final`` from run 4's database.
+The band without M6 (cyan) is the strip along the south edge, and the six
+register files stand along the north edge.
