@@ -498,9 +498,11 @@ The same targets build its views with ``REV=final``, into
 configuration) has its abstract and timing models built by ``make
 slice-views REV=final``. Its pin shapes are those of the base, and the
 abstract differs only in its obstruction cover, which reaches 84.371 um
-instead of 83.831 um of the 84.78 um height. Its hand-off set has not been
-built again since the first final slice, and the final top is not routed,
-so the top's views are not built.
+instead of 83.831 um of the 84.78 um height. ``make handoff-slice
+REV=final`` built the slice's 14 views from that database, ``make
+handoff-check REV=final HANDOFF_LEVELS=vrs_slice`` finds all of them, and the
+pin order table equals the base's. The final top is not routed, so the top's
+views are not built.
 
 Reusing the slice alone
 =======================

@@ -115,7 +115,8 @@ Open items:
   the top) has not been seen to fail on a bad input.
 - Hand-off: `make handoff` built all 28 views of the base revision (slice
   run 7, top run I) and `make handoff-check` passes; no chip-level use of
-  them has been tried. The final revision's views wait for its routed top.
+  them has been tried. The final slice's 14 views are built (`make
+  handoff-slice REV=final`); the final top's wait for its routed top.
 
 ## Layout of the repository
 
