@@ -974,10 +974,11 @@ That estimate takes the band's load as spread evenly. Free-running registers
 are the densest load, since their clock pins switch every cycle, and the
 drop of a strap grows with the load near its far end. In the final revision
 global placement pulled the primitive queue's in-flight FIFO and held
-counters (250 registers that serve no port) into the band's east end beside
-the primitive pins, where they and their clock buffers drew about twice the
-current of the band's west half. The final slice's flow therefore moves
-them out of the band before legalization (``VRS_BAND_FREE_REGISTERS``).
+counters (250 of their registers, none of which serves a port) into the
+band's east end beside the primitive pins, where they and their clock
+buffers drew about twice the current of the band's west half. The final
+slice's flow therefore moves them out of the band before legalization
+(``VRS_BAND_FREE_REGISTERS``).
 
 The top's sign-off configuration gives each ``vrs_slice`` instance the power
 of the slice's own sign-off run, in which the 1.5 mW per macro is already
