@@ -85,5 +85,30 @@ route took 14 minutes, since the top's synthesis was unchanged.
      - -43.2 ps
      - -44.4 ps, TNS -874.8 ps
 
-Its detailed route started at once. At the time of this record the final top
-has not finished its ECO, and it has no sign-off run.
+Its detailed route took 53 minutes (0 markers, peak 40.8 GB). The routed
+database read setup -43.9 ps and hold -16.5 ps. The ECO's repair reached
++20.1 ps with 34 resized cells and added 854 hold buffers (run I: 314), and
+its reroute of all 33,641 signal nets took 52 minutes (0 markers, peak
+37.7 GB, against 47.7 GB in run I). The finish wrote the final top's
+database and GDS.
+
+A sign-off run of ``signoff/vrs_top_final.toml`` with ``--only
+slack,frozen`` on it passed the frozen check (pins, pin order, outline and
+the slices' placement against the base top reduced to its slices) and failed
+setup in the same class as the base::
+
+  fail setup/func/SS: -0.011875 ns (at least 0), disp_ready[1] to _28510_/D; 18 of 15802 endpoints miss, by 0.1371 ns in all
+
+The input reaches the dispatch output registers' load enables through a
+buffer tree of fanout 29, 76 and 35, whose last buffer (BUFx3, 136 ps slew)
+takes 111 ps. The final top's finish now takes the same threshold swaps as
+the final slice (``VRS_VT_SETUP_MARGIN = 5`` in ``flow/vrs_top/final.mk``),
+and only the finish ran again::
+
+  [INFO FLW-1051] VT swap round 1: 41 cells to a faster flavour, setup before -11.1 ps.
+  [INFO FLW-1052] VT swap: 41 cells in all, setup 11.8 ps, hold 1.7 ps, 1552 SLVT cells.
+
+A second ``--only slack,frozen`` run then passed both: setup +11.1 ps at SS
+and hold +1.7 ps at FF (30 of 30 slack items). The full sign-off run, with
+``--record``, and the top's own checks (scan shift, flat timing, levels)
+have not run on the final top, so it is not signed off.

@@ -27,3 +27,5 @@ slice_final_band_registers,vrs_slice,final,5_2_route (registers out of the band)
 slice_final_signoff_3,vrs_slice,final,6_final sign-off run 3 (FAIL: setup -10.3 ps; ir passes),-10.3,-169.2,1.2,not recorded,0,0,4633.5,50.0,final_slice.rst
 slice_final_signoff_4,vrs_slice,final,6_final with threshold swaps; sign-off run 4 (SIGNOFF PASS),11.3,0,1.2,not recorded,0,0,4633.5,50.0,final_slice.rst
 top_final_1,vrs_top,final,5_1_grt on the third final slice's views,-44.4,-874.8,not recorded,not recorded,0,not routed,not recorded,not recorded,final_top.rst
+top_final_1_routed,vrs_top,final,"6_final; sign-off --only slack,frozen (FAIL: setup -11.9 ps)",-11.9,-137.1,1.7,not recorded,0,0,not recorded,not recorded,final_top.rst
+top_final_1_vt,vrs_top,final,"6_final with threshold swaps; sign-off --only slack,frozen passes (no full run)",11.1,0,1.7,not recorded,0,0,not recorded,not recorded,final_top.rst

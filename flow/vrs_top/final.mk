@@ -7,6 +7,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export VERILOG_FILES = $(addprefix $(VRS_ROOT)/build/final/,$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(VRS_ROOT)/designs/vrs_top.json))
 
+# FINISH
+# Setup misses left after the ECO's reroute are closed by threshold swaps on
+# the routed database, as in the final slice (flow/scripts/vt_swap.tcl).
+export VRS_VT_SETUP_MARGIN = 5
+export POST_DENSITY_FILL_TCL = $(VRS_FLOW)/scripts/vt_swap.tcl
+
 # FLOORPLAN
 # The final revision is built in the base's floorplan. The outline, the pins
 # and the slices' places are read from the base's routed database by the

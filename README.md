@@ -22,8 +22,8 @@ Base revision figures come from the databases built by the flow of commit
 7169ff0 (top run I, on slice run 7 of commit 01b4648) and from the sign-off
 runs on them (`runs/closure_base.rst`). The final slice comes from the flow
 of commit 092ad64, which this commit's flow equals, and from its sign-off
-run 4 (`runs/final_slice.rst`); the final top's first run is recorded in
-`runs/final_top.rst`.
+run 4 (`runs/final_slice.rst`); the final top from the same flow and two
+sign-off runs limited to slack and the frozen check (`runs/final_top.rst`).
 
 - **Base revision: both levels pass sign-off, each in a run of its own, and
   every own check passes on them.** Slice sign-off run 8 gives SIGNOFF PASS,
@@ -37,9 +37,10 @@ run 4 (`runs/final_slice.rst`); the final top's first run is recorded in
   registers kept out of the M6-free band and its last setup misses closed by
   threshold swaps on the routed database, gives SIGNOFF PASS in sign-off run
   4 (29 checks, the frozen pins, pin order and outline among them). The
-  final top has been built to global route on its views (overflow 0, setup
-  -44.4 ps before the ECO, as run I) and was in detailed routing when this
-  commit was made. Nothing of the final top is signed off.
+  final top is routed, with the same threshold swaps in its finish, and a
+  sign-off run limited to `--only slack,frozen` passes both (setup +11.1 ps
+  at SS, hold +1.7 ps at FF). Its full sign-off run and its own checks have
+  not run, so the final top is not signed off.
 - **RTL.** One change since the freeze at e4126c5, with its report lines in
   commit 0864390: the dispatch clusters hold a stalled port through the
   registers' data input instead of the clock gate enable. The final revision
@@ -47,8 +48,8 @@ run 4 (`runs/final_slice.rst`); the final top's first run is recorded in
 
 | Target (specification) | Limit | Base | Final | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1,250 ps | slice +24.3 ps; top +12.3 ps (`disp_ready[3]`); flat +12.3 ps in func, +826.7 ps in shift | slice +11.3 ps | base: slice sign-off run 8, top sign-off run 6, `make flat-timing`; final: final slice sign-off run 4 |
-| Hold at FF | 10 ps uncertainty | slice +2.8 ps; top +12.9 ps; flat +2.8 ps in both modes | slice +1.2 ps | same |
+| Core clock, setup at SS 0.63 V 100 C | 1,250 ps | slice +24.3 ps; top +12.3 ps (`disp_ready[3]`); flat +12.3 ps in func, +826.7 ps in shift | slice +11.3 ps; top +11.1 ps (slack check only) | base: slice sign-off run 8, top sign-off run 6, `make flat-timing`; final: slice sign-off run 4, top `--only slack,frozen` |
+| Hold at FF | 10 ps uncertainty | slice +2.8 ps; top +12.9 ps; flat +2.8 ps in both modes | slice +1.2 ps; top +1.7 ps (slack check only) | same |
 | Fabric clock | 2,500 ps | met | top not routed | top sign-off run 6 |
 | Lookups per 1,000 cycles | at least 8,000 | 8,000 | 8,000 | bench `test=workload` in each revision's sign-off |
 | Hit latency | at most 14 cycles | 14 | 14 | bench `test=latency` |
@@ -64,7 +65,7 @@ run 4 (`runs/final_slice.rst`); the final top's first run is recorded in
 | Clock pin slew at TT | 60 ps | top 33.5 ps; slice under 60 ps | slice 58.6 ps | sign-off runs |
 | Top clock insertion at SS | planned about 740 ps | 748.1 ps target after the tree; 697 ps mean at the port registers after routing | 754.8 ps target after the tree | top run I, final top's first run |
 | Scan shift | every chain | 4 slice chains and 36 top chains | 4 slice chains | `make scan-slice scan-top` |
-| Global route overflow, DRC | 0 | slice 0 and 0; top 0 and 0 | slice 0 and 0; top overflow 0 | flow runs, sign-off |
+| Global route overflow, DRC | 0 | slice 0 and 0; top 0 and 0 | slice 0 and 0; top overflow 0, 0 router markers, DRC not run | flow runs, sign-off |
 | Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | slice 30 of 30 and 18 of 20 (survivors 96 and 99, both taken as equivalent) | base: mutant runs of the bench of 0e1d424; final: slice sign-off run 4 |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off runs |
 
@@ -72,9 +73,9 @@ The four-state reset check (`make xcheck`) passed on the RTL of 0864390. The CI 
 
 Open items:
 
-- Final top: routing, ECO and sign-off with `signoff/vrs_top_final.toml`,
-  then its scan shift, flat timing and level checks. Its frozen start (`make
-  frozen-start`) has not been compared by a sign-off run.
+- Final top: the full sign-off run of `signoff/vrs_top_final.toml` with
+  `--record` (about an hour here), then its scan shift, flat timing and level
+  checks, on the routed database that passed the slack and frozen checks.
 - `make signoff` has not run from a clean checkout in one go, so neither
   revision is signed off as the specification defines it. On this machine
   the base revision alone takes about 7.5 hours (slice 3, top 3, the
