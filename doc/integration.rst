@@ -501,8 +501,8 @@ abstract differs only in its obstruction cover, which reaches 84.371 um
 instead of 83.831 um of the 84.78 um height. ``make handoff-slice
 REV=final`` built the slice's 14 views from that database, ``make
 handoff-check REV=final HANDOFF_LEVELS=vrs_slice`` finds all of them, and the
-pin order table equals the base's. The final top is not routed, so the top's
-views are not built.
+pin order table equals the base's. The final top's views are not built,
+since its full sign-off has not run.
 
 Reusing the slice alone
 =======================
@@ -603,7 +603,8 @@ list state them:
 - ``make signoff`` has not run from a clean checkout in one go.
 - The final revision is not signed off. Its slice passes sign-off (run 4)
   with thin margins: 0.79% VSS drop against 0.8%, clock pin slew 58.6 ps
-  against 60 ps and hold +1.2 ps at FF. Its top had reached detailed
-  routing on that slice's views and has no sign-off run.
+  against 60 ps and hold +1.2 ps at FF. Its top is routed on that slice's
+  views and passes a sign-off run limited to slack and the frozen check
+  (setup +11.1 ps, hold +1.7 ps), but its full sign-off has not run.
 - No chip-level connection to the top's abstract, and no chip-level timing
   with the top's models, has been tried.
