@@ -108,7 +108,27 @@ and only the finish ran again::
   [INFO FLW-1051] VT swap round 1: 41 cells to a faster flavour, setup before -11.1 ps.
   [INFO FLW-1052] VT swap: 41 cells in all, setup 11.8 ps, hold 1.7 ps, 1552 SLVT cells.
 
-A second ``--only slack,frozen`` run then passed both: setup +11.1 ps at SS
-and hold +1.7 ps at FF (30 of 30 slack items). The full sign-off run, with
+A second ``--only slack,frozen`` run then passed both (30 of 30 slack
+items).
+
+.. list-table:: Final top, sign-off ``--only slack,frozen`` after the swaps
+   :header-rows: 1
+
+   * - Mode, check
+     - SS
+     - TT
+     - FF
+   * - func, setup WNS
+     - +11.1 ps
+     - +134.9 ps
+     - +202.9 ps
+   * - func, hold WNS
+     - +8.9 ps
+     - +7.1 ps
+     - +1.7 ps
+   * - shift, setup WNS
+     - +881.3 ps
+     - +1,003.6 ps
+     - +1,070.0 ps The full sign-off run, with
 ``--record``, and the top's own checks (scan shift, flat timing, levels)
 have not run on the final top, so it is not signed off.
