@@ -69,7 +69,7 @@ sign-off runs limited to slack and the frozen check (`runs/final_top.rst`).
 | Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | slice 30 of 30 and 18 of 20 (survivors 96 and 99, both taken as equivalent) | base: mutant runs of the bench of 0e1d424; final: slice sign-off run 4 |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off runs |
 
-The four-state reset check (`make xcheck`) passed on the RTL of 0864390. The CI steps of `make ci` passed 9 of 9 on a fresh clone of commit 32f25a5 with an empty home folder, in 12.5 minutes; the commit after it changes only documents.
+The four-state reset check (`make xcheck`) passed on the RTL of 0864390. The CI steps of `make ci` passed 9 of 9 on a fresh clone of commit faafc63 with an empty home folder, in 11.8 minutes; the commits after it change only the run records and this sentence.
 
 Open items:
 
