@@ -129,6 +129,8 @@ items).
    * - shift, setup WNS
      - +881.3 ps
      - +1,003.6 ps
-     - +1,070.0 ps The full sign-off run, with
+     - +1,070.0 ps
+
+The full sign-off run, with
 ``--record``, and the top's own checks (scan shift, flat timing, levels)
 have not run on the final top, so it is not signed off.
