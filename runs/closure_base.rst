@@ -542,8 +542,15 @@ flat session was the one that moved it. The flat session now disables the
 cells on each slice's clock input while the SDC is read, so that the chosen
 reference is a register of the top, as in sign-off. It enables them again
 before any timing is reported, and it fails if a reference lies inside a
-slice or if the SDC placed none. The new guard has not been seen to fail on a
-bad input.
+slice or if the SDC placed none.
+
+We ran the guard once on a bad input: a copy of ``scripts/flat_timing.tcl``
+without the two lines that disable and enable the slice clock inputs, in
+the func session at SS on the same exports. It failed on both faults::
+
+  FAULT: the port budgets of clk count from u_slice3/u_wave_batcher.funnel_instance[4]$_DFF_P_/CLK, which is not a register of the top
+  FAULT: setup WNS -3.2 ps at SS
+  Error: flat_timing_no_disable.tcl, 348 flat timing in func at SS (extracted): 2 faults
 
 .. list-table:: Flat timing of run I (exports of top sign-off run 6 and slice sign-off run 8)
    :header-rows: 1

@@ -112,8 +112,6 @@ Open items:
   `flow/vrs_top/port_registers.tcl` and `long_wires.tcl`, the leaf search in
   `flow/scripts/after_clock_tree.tcl` and `routed_eco.tcl`, and the band edge
   in `flow/vrs_slice/abstract.tcl` and `flow/final/band_registers.tcl`.
-- The flat check's new guard (the port budgets must count from a register of
-  the top) has not been seen to fail on a bad input.
 - Hand-off: `make handoff` built all 28 views of the base revision (slice
   run 7, top run I) and `make handoff-check` passes; no chip-level use of
   them has been tried. The final slice's 14 views are built (`make
