@@ -7,6 +7,15 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export VERILOG_FILES = $(addprefix $(VRS_ROOT)/build/final/,$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(VRS_ROOT)/designs/vrs_top.json))
 
+# ECO
+# Sign-off run 1 of the final top read a slew of 324 ps at SS against the
+# 320 ps limit on two near leaf buffers, 175 um from the driver of their
+# parent clock net, which no repair touches. The ECO now starts by giving
+# clock loads over the target a repeater (flow/vrs_top/clock_repeaters.tcl).
+# The target keeps the ECO's 30 ps slew margin.
+export PRE_FILLCELL_TCL = $(VRS_FLOW)/vrs_top/clock_repeaters.tcl
+export VRS_CLOCK_SLEW_TARGET = 290
+
 # FINISH
 # Setup misses left after the ECO's reroute are closed by threshold swaps on
 # the routed database, as in the final slice (flow/scripts/vt_swap.tcl).
