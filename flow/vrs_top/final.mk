@@ -18,9 +18,11 @@ export VRS_CLOCK_SLEW_TARGET = 290
 
 # FINISH
 # Setup misses left after the ECO's reroute are closed by threshold swaps on
-# the routed database, as in the final slice (flow/scripts/vt_swap.tcl).
+# the routed database, as in the final slice (flow/scripts/vt_swap.tcl), and
+# then the drivers of loads over the slew target (flow/vrs_top/finish_swaps.tcl).
 export VRS_VT_SETUP_MARGIN = 5
-export POST_DENSITY_FILL_TCL = $(VRS_FLOW)/scripts/vt_swap.tcl
+export VRS_VT_SLEW_TARGET = 315
+export POST_DENSITY_FILL_TCL = $(VRS_FLOW)/vrs_top/finish_swaps.tcl
 
 # FLOORPLAN
 # The final revision is built in the base's floorplan. The outline, the pins
