@@ -501,8 +501,10 @@ abstract differs only in its obstruction cover, which reaches 84.371 um
 instead of 83.831 um of the 84.78 um height. ``make handoff-slice
 REV=final`` built the slice's 14 views from that database, ``make
 handoff-check REV=final HANDOFF_LEVELS=vrs_slice`` finds all of them, and the
-pin order table equals the base's. The final top's views are not built,
-since its full sign-off has not run.
+pin order table equals the base's. ``make handoff-top REV=final`` built the
+top's 14 views from the final top of sign-off run 3 (``runs/final_top.rst``),
+``make handoff-check REV=final`` finds all 28 views of the revision, and the
+top's pin order table equals the base's line for line.
 
 Reusing the slice alone
 =======================
@@ -603,8 +605,9 @@ list state them:
 - ``make signoff`` has not run from a clean checkout in one go.
 - The final revision is not signed off. Its slice passes sign-off (run 4)
   with thin margins: 0.79% VSS drop against 0.8%, clock pin slew 58.6 ps
-  against 60 ps and hold +1.2 ps at FF. Its top is routed on that slice's
-  views and passes a sign-off run limited to slack and the frozen check
-  (setup +11.1 ps, hold +1.7 ps), but its full sign-off has not run.
+  against 60 ps and hold +1.2 ps at FF. Its top passes every check of
+  sign-off run 3 but one: the detailed route left one M3 spacing marker
+  between a scan enable net and a VSS via stack of the spine grid at
+  (221.985, 123.906 um), which stands in the sign-off pending list.
 - No chip-level connection to the top's abstract, and no chip-level timing
   with the top's models, has been tried.

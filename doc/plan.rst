@@ -619,6 +619,12 @@ Clocks
   same size beside it, on the leaf's own input net. The tree builder had hung
   the core reset synchronizer on a buffer 97 um away (71.6 ps of clock slew at
   TT against 60 ps, top run H).
+- That input net then reaches the far register, so it can carry a long wire
+  that no repair touches. In the final top two such buffers, 175 um from the
+  driver of their parent net, saw 324 ps against the 320 ps slew limit (final
+  top, sign-off run 1). The final top's ECO gives the loads of a clock net
+  over 290 ps a repeater at the nearest remaining load, which costs them one
+  buffer stage of insertion delay.
 - Inside a slice each macro clock pin is driven by its own gate, and the gates
   hang on the register tree, so the macros are clocked with the flops that
   launch their addresses and data.

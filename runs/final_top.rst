@@ -131,6 +131,167 @@ items).
      - +1,003.6 ps
      - +1,070.0 ps
 
-The full sign-off run, with
-``--record``, and the top's own checks (scan shift, flat timing, levels)
-have not run on the final top, so it is not signed off.
+Full sign-off runs
+------------------
+
+Run 1 of ``signoff/vrs_top_final.toml``, with ``--record``, on the database
+above passed 29 checks and failed the electrical check on two clock pins::
+
+  fail slew/func/SS: 2 pins over; worst clock_near_10/A 0.324 ns (at most 0.32), clock_near_11/A 0.3202 ns (at most 0.32)
+
+Both are near leaf buffers that the clock tree hook puts beside registers
+far from their leaf. Their inputs hang on the parent net of four leaf
+buffers, driven by a BUFx16f at (389, 110 um), and stand 175 um west of it.
+The net carries 51.9 fF of wire. Its slew is 15.4 ps at the driver, 271 to
+289 ps at the four leaf buffers and 324 ps at the far pair. The ECO's repair
+leaves clock nets alone. The final top's ECO now starts with
+``flow/vrs_top/clock_repeaters.tcl``, which extracts the routed database in
+a session of its own and gives the loads of a clock net over 290 ps a
+repeater of the driver's master, placed at the remaining load nearest to
+them, before the shared ECO runs::
+
+  [INFO FLW-1063] net12675: 2 loads up to 327.4 ps, repeater clock_repeater_121912 64.2 um from them.
+
+The script finds the timing pin of each load by its database name and skips
+a name that does not resolve. On the final database all 11,201 pins of clock
+nets resolve, escaped bus indices included (a probe session). Only the final
+top's ECO and finish ran again. The repair added 843 hold
+buffers, the reroute of 33,640 nets took 55 minutes (peak 37.9 GB) and ended with one M3
+spacing marker that it held for its last 40 of 64 iterations, and the
+finish's threshold swaps took setup from -15.3 to +11.1 ps (43 cells).
+
+Run 2 then failed two checks::
+
+  fail slew/func/SS: 2 pins over; worst u_dispatch.g_cluster[3].u_skid_gate.u_icg/SE 0.3203 ns (at most 0.32), ...
+  fail rules/Metal_Spacing/M3: 1 in .../routing/violations.txt: VSS and net11743 at 221.985 123.906 um
+
+The first is the scan enable net of cluster 3's clock gates. A BUFx2 drives
+about 40 scan flops beside it at 303 ps and the two gates 93 um away at
+320.3 ps. The finish of the final top now runs
+``flow/vrs_top/finish_swaps.tcl`` after the setup swaps: the driver of each
+signal net with a load over 315 ps takes the next faster threshold flavour,
+which moves no wire::
+
+  [INFO FLW-1067] Slew swap round 1: 2 of 2 drivers to a faster flavour, worst load 320.3 ps before.
+  [INFO FLW-1068] Slew swaps: setup 11.1 ps, hold 6.1 ps.
+
+The second is the marker that the reroute left. The scan enable net
+net11743 reaches the SE pin of ``u_dispatch.g_queue[1].credit_q``, which
+lies under a VSS via stack from the M7 strap down to the rail. We tried to
+route that net alone again on a copy of the routed database, with the
+guides of every other net removed, and the router stopped on a pin of the
+net without an access point (``DRT-1231``), with and without a new pin
+access. The marker stays in the pending list.
+
+Run 3, after the slew swaps, passed the electrical check (worst
+``place10096/A`` at 309 ps) and every other check except the routing marker
+above, which the pending list holds, so its verdict is SIGNOFF OPEN (29
+checks passed, routing open). It was run with ``--record``.
+
+.. list-table:: Final top, sign-off run 3
+   :header-rows: 1
+
+   * - Mode, check
+     - SS
+     - TT
+     - FF
+   * - func, setup WNS
+     - +15.0 ps
+     - +139.8 ps
+     - +204.3 ps
+   * - func, hold WNS
+     - +14.4 ps
+     - +14.9 ps
+     - +6.1 ps
+   * - shift, setup WNS
+     - +880.1 ps
+     - +1,002.8 ps
+     - +1,069.8 ps
+
+.. list-table:: Final top against the base top (run I, top sign-off run 6)
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final, sign-off run 3
+   * - Placed cells of the top
+     - 34,558
+     - 34,039
+   * - Port register skew at SS
+     - 26.7 ps
+     - 29.5 ps
+   * - Clock pin slew at TT
+     - 33.5 ps
+     - 29.1 ps
+   * - Static IR drop, VDD and VSS
+     - 0.56% and 0.52%
+     - 0.54% and 0.62%
+   * - Power, workload at TT
+     - 143.8 mW
+     - 143.9 mW
+   * - Wire length
+     - 638,604 um
+     - 645,166 um
+   * - Frozen pins, pin order, outline, slices' placement
+     - (base)
+     - 0 changes each
+
+Own checks on this database:
+
+- ``make scan-top REV=final SCAN_BUILD=build/scan/final``: 36 chains,
+  45,329 scan flops, longest 2,176, SCAN PASS.
+- ``make xcheck REV=final``: XCHECK PASS.
+- ``make levels-check REV=final``: slice 50.0% routed, SLVT 18.5% in the
+  slice, 4.6% in the top and 16.9% over the chip, channels 5.98 to 6.03 um
+  between slices and 4.05 to 4.12 um to the die edge. Level checks pass.
+- ``make handoff-top REV=final``: 14 views of the top, ``make handoff-check
+  REV=final`` finds all 28 views of the revision, and the top's pin table
+  equals the base's.
+- ``make flat-timing REV=final`` on the exports of run 3 fails one of its
+  four sessions. Setup and hold pass in both modes (func: +14.0 ps at SS,
+  +1.4 ps at FF; shift: +880.1 ps and +1.4 ps), but in func at SS the
+  boundary skew of slice 3 is over its bound::
+
+    FAULT: top and u_slice3 port registers differ by 73.5 ps in mean clock arrival
+
+.. list-table:: Flat boundary skew at SS, top registers' mean less the slice port registers' mean
+   :header-rows: 1
+
+   * - Slice
+     - Base (run I)
+     - Final (run 3)
+   * - u_slice0
+     - +7.2 ps
+     - +27.7 ps
+   * - u_slice1
+     - +13.5 ps
+     - +47.0 ps
+   * - u_slice2
+     - -14.0 ps
+     - +46.6 ps
+   * - u_slice3
+     - +19.1 ps
+     - +73.5 ps
+   * - u_slice4
+     - +7.6 ps
+     - +31.2 ps
+   * - u_slice5
+     - +1.4 ps
+     - +12.5 ps
+   * - u_slice6
+     - -61.0 ps
+     - -1.2 ps
+   * - u_slice7
+     - -59.5 ps
+     - +3.8 ps
+
+The tree balanced each slice by its model and put slice 3's registers at
+775.4 ps (one delay buffer), while the routed hierarchy has them at
+663.3 ps, 112 ps earlier. The same estimate erred by 81.5 ps for slice 3 in
+the base (768.5 against 687.0 ps), where the top's registers ran 14.7 ps
+earlier than in the final top and the difference stayed at 19.1 ps. The error therefore lies in the estimate of the trunk's wires to the
+slice clock pins at the tree stage, which the ECO's full reroute changes
+again. A fix needs the top's clock tree to balance the slices from routed
+or global-route parasitics, which means building the final top again from
+its clock tree. It is listed in the pending list and not yet attempted. The
+port budgets themselves pass, since flat setup and hold pass.

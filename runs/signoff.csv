@@ -42,3 +42,18 @@ vrs_top-base,setup_slack_ns,0.012303
 vrs_top-base,synth_cells,18583
 vrs_top-base,timed_endpoints,32714
 vrs_top-base,wire_length_um,638604
+vrs_top-final,bench_hit_latency_cycles,14
+vrs_top-final,bench_lookups_per_kcycle,8000
+vrs_top-final,cell_area_um2,5099.62
+vrs_top-final,core_area_um2,116760
+vrs_top-final,die_area_um2,123023
+vrs_top-final,excepted_endpoints,188
+vrs_top-final,exceptions,16
+vrs_top-final,hold_slack_ns,0.006149
+vrs_top-final,max_delays_ns,1.25
+vrs_top-final,period_ns,1.25
+vrs_top-final,power_mw,143.944
+vrs_top-final,setup_slack_ns,0.015033
+vrs_top-final,synth_cells,18489
+vrs_top-final,timed_endpoints,32714
+vrs_top-final,wire_length_um,645166
