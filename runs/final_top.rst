@@ -154,11 +154,13 @@ them, before the shared ECO runs::
 
 The script finds the timing pin of each load by its database name and skips
 a name that does not resolve. On the final database all 11,201 pins of clock
-nets resolve, escaped bus indices included (a probe session). Only the final
-top's ECO and finish ran again. The repair added 843 hold
-buffers, the reroute of 33,640 nets took 55 minutes (peak 37.9 GB) and ended with one M3
-spacing marker that it held for its last 40 of 64 iterations, and the
-finish's threshold swaps took setup from -15.3 to +11.1 ps (43 cells).
+nets resolve, escaped bus indices included (a probe session).
+
+Only the final top's ECO and finish ran again. The repair added 843 hold
+buffers, and the reroute of 33,640 nets took 55 minutes (peak 37.9 GB). It
+ended with one M3 spacing marker, which it held for its last 40 of 64
+iterations. The finish's threshold swaps took setup from -15.3 to +11.1 ps
+(43 cells).
 
 Run 2 then failed two checks::
 
@@ -180,8 +182,8 @@ net11743 reaches the SE pin of ``u_dispatch.g_queue[1].credit_q``, which
 lies under a VSS via stack from the M7 strap down to the rail. We tried to
 route that net alone again on a copy of the routed database, with the
 guides of every other net removed, and the router stopped on a pin of the
-net without an access point (``DRT-1231``), with and without a new pin
-access. The marker stays in the pending list.
+net without an access point (``DRT-1231``), both with a new pin access and
+with the stored one. The marker stays in the pending list.
 
 Run 3, after the slew swaps, passed the electrical check (worst
 ``place10096/A`` at 309 ps) and every other check except the routing marker
