@@ -73,7 +73,7 @@ and own checks (`runs/final_top.rst`).
 | Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | slice 30 of 30 and 18 of 20 (survivors 96 and 99, both taken as equivalent) | base: mutant runs of the bench of 0e1d424; final: slice sign-off run 4 |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off runs |
 
-The four-state reset check (`make xcheck`) passed on the RTL of 0864390. The CI steps of `make ci` passed 9 of 9 on a fresh clone of commit faafc63 with an empty home folder, in 11.8 minutes; the commits after it change only the run records and this sentence.
+The four-state reset check (`make xcheck`) passed on the RTL of 0864390. The CI steps of `make ci` passed 9 of 9 on a fresh clone of commit 1643536 with an empty home folder, in 12.9 minutes; the commits after it change only the README and the run records. `make xcheck REV=final` passes on the final RTL.
 
 Open items:
 
@@ -88,9 +88,11 @@ Open items:
   estimates of the trunk, and put slice 3's registers at 775.4 ps where the
   routed hierarchy has 663.3 ps. Setup and hold pass flat in both modes. A
   fix rebuilds the final top from its clock tree.
-- `signoff run --release` ran on the two slice configurations only
-  (see below); the tops were not run with `--release`, since no clean-checkout
-  `make signoff` has run and the final top is open.
+- `signoff run --release` gives SIGNOFF PASS on the base slice, the final
+  slice and the base top, each on the database that its sign-off record
+  names (`runs/release.rst`). The final top's was not run, since its routing
+  is open. Release 1.0 is not declared, because no clean-checkout `make
+  signoff` has run and the final top is not signed off.
 - `make signoff` has not run from a clean checkout in one go, so neither
   revision is signed off as the specification defines it. On this machine
   the base revision alone takes about 7.5 hours (slice 3, top 3, the
