@@ -170,7 +170,7 @@ $$($(3)_RESULTS)/5_route.odb: $$($(3)_BUILD)/stamps/eco.hash
 $$($(3)_BUILD)/stamps/final.hash: $$($(3)_RESULTS)/5_route.odb flow-always
 	@$$(call stamp,$$($(3)_CONFIG),LIBRARIES|FINISH,$$($(3)_RESULTS)/5_route.odb $$($(3)_RESULTS)/5_route.sdc \
 	  $$(wildcard $$(FLOW_DIR)/$(2)/mesh_resistance.tcl) $$(if $$(FLOW_FINAL),$$(FLOW_DIR)/scripts/vt_swap.tcl $$(FLOW_DIR)/scripts/extract_routed.tcl \
-	  $$(wildcard $$(FLOW_DIR)/$(2)/finish_swaps.tcl)))
+	  $$(wildcard $$(FLOW_DIR)/$(2)/finish_swaps.tcl $$(FLOW_DIR)/$(2)/route_repair.tcl)))
 
 $$($(3)_RESULTS)/6_final.gds: $$($(3)_BUILD)/stamps/final.hash
 	$$(call orfs,$(2)) do-finish do-gds
@@ -252,7 +252,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_BUILD)/stamps/synth.hash
 $(TOP_BUILD)/stamps/floorplan.hash: $(TOP_RESULTS)/1_synth.odb flow-always
 	@$(call stamp,$(TOP_CONFIG),LIBRARIES|FLOORPLAN,$(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc \
 	  $(FLOW_DIR)/scripts/scan_swap.tcl $(strip $(filter-out %/mesh_resistance.tcl %/long_wires.tcl %/after_clock_tree.tcl %/port_registers.tcl \
-  %/clock_repeaters.tcl %/finish_swaps.tcl,$(sort $(wildcard $(FLOW_DIR)/vrs_top/*.tcl))) $(call level_frozen,vrs_top)))
+  %/clock_repeaters.tcl %/finish_swaps.tcl %/route_repair.tcl,$(sort $(wildcard $(FLOW_DIR)/vrs_top/*.tcl))) $(call level_frozen,vrs_top)))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan.hash
 	$(call orfs,vrs_top) do-floorplan

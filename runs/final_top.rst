@@ -291,9 +291,173 @@ The tree balanced each slice by its model and put slice 3's registers at
 775.4 ps (one delay buffer), while the routed hierarchy has them at
 663.3 ps, 112 ps earlier. The same estimate erred by 81.5 ps for slice 3 in
 the base (768.5 against 687.0 ps), where the top's registers ran 14.7 ps
-earlier than in the final top and the difference stayed at 19.1 ps. The error therefore lies in the estimate of the trunk's wires to the
-slice clock pins at the tree stage, which the ECO's full reroute changes
-again. A fix needs the top's clock tree to balance the slices from routed
-or global-route parasitics, which means building the final top again from
-its clock tree. It is listed in the pending list and not yet attempted. The
-port budgets themselves pass, since flat setup and hold pass.
+earlier than in the final top and the difference stayed at 19.1 ps. The
+error therefore lies in the estimate of the trunk's wires to the slice clock
+pins at the tree stage, which the ECO's full reroute changes again. The port
+budgets themselves pass, since flat setup and hold pass. The next section
+closes the miss on the routed database.
+
+Finish repairs and sign-off run 4
+---------------------------------
+
+Both misses of run 3 were closed in the final top's finish, on the routed
+database of the ECO above. Only the finish ran again (``final: inputs
+changed``, 9 minutes with the GDS). No cell moved, and one branch of one net
+is the only wire that changed.
+
+The routing marker lies at the SE pin of ``u_dispatch.g_queue[1].credit_q``.
+The SE pin of an SDFH flop is an M2 bar, 1.02 um long, along the cell's VSS
+rail. The east half of this bar lies under a VSS via stack of a spine M7
+strap, whose VIA23 landing spans x 221.790 to 222.310 um on every VSS rail.
+The router put the scan enable's via to M3 at x 221.985 um, under that
+landing, and did not move it in its last 40 iterations. The finish now runs
+``flow/vrs_top/route_repair.tcl`` last. The router's own checker
+(``drt::check_drc``) lists the spacing markers between a supply net and one
+signal net. At each one, the signal net's via moves along the pin's bar,
+with its M3 riser and M2 feed, to the nearest M3 track that the checker
+finds clean. Tracks under the supply's M3 shapes are not tried. The checker
+keeps the wires that it first read in a session, so each trial is checked
+in a session of its own::
+
+  [INFO FLW-1074] Supply via clearance: 1 spacing markers between a supply and a signal net.
+  [INFO FLW-1086] net11743: via at x 221.553 um, checker not clean.
+  [INFO FLW-1086] net11743: via at x 221.517 um, checker clean.
+  [INFO FLW-1083] net11743: via on u_dispatch.g_queue\[1\].credit_q$_SDFF_PN0_/SE moved from x 221.985 to 221.517 um, riser foot at y 123.471 um.
+
+Six tracks between the landing and x 221.517 um failed, because other nets'
+risers use them. Before the change went into the flow, the script ran on a
+copy of run 3's database, and a run of the checker over the whole die then
+found 481 of its 482 markers of run 3 and no new one. The marker at the via
+was the only one gone. The other 481 are corner, end-of-line, width and
+spacing markers of the checker alone. The router did not report them, and
+in run 3 sign-off's routing check flagged only the marker at the via and its
+DRC check passed.
+
+The slice 3 boundary skew comes from the trunk. A session of the routed top
+at SS with the slice models read the slice clock pins at 417.4, 392.2,
+389.8, 364.7, 419.9, 435.9, 441.6 and 442.9 ps (``u_slice0`` to
+``u_slice7``). The top's registers on each slice's ports have their mean
+between 704.9 and 718.4 ps. So the flat skew of a slice is about 30 ps plus
+the time by which its pin comes before the slices' mean. Slice 3 hangs on
+``clock_trunk_3`` with a single delay buffer, and its pin came 48.6 ps
+early. In the same session, the R flavour of that buffer and of
+``clock_trunk_3`` moved slice 3's pin by +25.2 ps and slice 7's by +14.5 ps.
+The top's worst setup and hold did not change, and the smallest slack on
+slice 3's and slice 7's ports fell to 18.2 ps (hold at FF, into slice 7). Flat
+timing on a copy of run 3's netlist with the two swaps put slice 3 at
+48.0 ps. The finish now gives the buffers on an early slice's clock path
+the next slower threshold flavour, from the pin toward the root, while its
+pin is more than ``VRS_SLICE_CLOCK_EARLY`` (30 ps) before the mean::
+
+  [INFO FLW-1071] u_slice3/clk: u_slice3_clock_delay_113482 to BUFx4_ASAP7_75t_R, pin 39.1 ps before the slices' mean.
+  [INFO FLW-1071] u_slice3/clk: clock_trunk_3 to BUFx12f_ASAP7_75t_R, pin 28.1 ps before the slices' mean.
+  [INFO FLW-1087] Slice clock balance: 2 buffers slowed, setup 11.1 ps, hold 6.1 ps.
+
+Run 4 of the sign-off, with the routing row taken off the pending list,
+Run 4 of the sign-off, with the routing row taken off the pending list,
+gives SIGNOFF PASS with 30 checks passed (``--record``). The routing check
+finds no marker. Every figure that run 3 reported is unchanged (setup
++15.0 ps at SS, hold +6.1 ps at FF, IR drop 0.54% and 0.62%, power
+143.9 mW), since the two swaps sit on clock paths with large slack in the
+top's own view and the moved via is on the scan enable net.
+
+``make flat-timing REV=final`` on the exports of run 4 passes all four
+sessions: func +14.0 ps setup at SS and +1.4 ps hold at FF, shift +880.1 ps
+and +1.4 ps. The boundary skews:
+
+.. list-table:: Flat boundary skew, top registers' mean less the slice port registers' mean (bound 62.5 ps)
+   :header-rows: 1
+
+   * - Slice
+     - SS, run 3
+     - SS, run 4
+     - FF, run 4
+   * - u_slice0
+     - +27.7 ps
+     - +27.7 ps
+     - +56.5 ps
+   * - u_slice1
+     - +47.0 ps
+     - +47.0 ps
+     - +47.8 ps
+   * - u_slice2
+     - +46.6 ps
+     - +46.6 ps
+     - +33.8 ps
+   * - u_slice3
+     - +73.5 ps
+     - +48.0 ps
+     - +22.4 ps
+   * - u_slice4
+     - +31.2 ps
+     - +31.2 ps
+     - +50.8 ps
+   * - u_slice5
+     - +12.5 ps
+     - +12.5 ps
+     - +22.7 ps
+   * - u_slice6
+     - -1.2 ps
+     - -1.2 ps
+     - +4.8 ps
+   * - u_slice7
+     - +3.8 ps
+     - -9.8 ps
+     - -15.3 ps
+
+Slice 0 at FF, 56.5 ps, is the closest to the bound. Its pin is driven
+through twelve BUFx4 delay buffers, which speed up more from SS to FF than
+the top's tree does. No swap touched it.
+
+Own checks on the database of run 4: ``make scan-top REV=final
+SCAN_BUILD=build/scan/final`` gives SCAN PASS on 36 chains, ``make
+levels-check REV=final`` passes with the figures of run 3 (slice 50.0%
+routed, SLVT 18.5%, 4.6% and 16.9%), and ``make handoff-top REV=final``
+wrote the top's views again, of which ``make handoff-check REV=final`` finds
+all 28, with the top's pin table equal to the base's. The reset check's
+sources did not change. The flow change of this section touches only the
+final top's finish stamp, so the base and the final slice stand as built.
+
+
+Mutants of the final revision
+-----------------------------
+
+The mutants check of runs 3 and 4 passed its bars (29 of 30 and 19 of 20)
+with two survivors in the final RTL::
+
+  survivor 23 (all): vrs_steer.sv:164: u_slice3.g_bank[3].u_tag_bank.lookup_instance[6] stuck at 0 in 'lookup_instance[entry_bank[e]]', in the logic of u_slice3.u_steer.g_merge[9].bank_instance
+  survivor 93 (control): vrs_tag_bank.sv:182: 'recent_tag == lookup_tag' stuck at 0, in the logic of u_slice7.g_bank[1].u_tag_bank.recent_key_match
+
+Mutant 23 lets a pending window entry at entry 9 follow the bank 3 lookup in
+S3 when the two instances differ only in bit 6. The bench's instance pairs
+used instances 0 and 1, so no case had two instances one bit apart other
+than bit 0. The final bench now has ``instance_bit_case`` in the instanced
+test (``eco/final.patch``). Two beats of one draw carry
+(8, 9, 10, 10, 9, 11) back to back for instances that differ in one bit,
+with either one first, for each of the 16 bits. A rotation of the second beat
+and a two-triangle draw ahead of the pair put each bank's index on every one
+of the 12 window entries. The slices take their turn, because with all eight
+at once the fetch port spaced some pairs apart and the cases of four slices
+missed entry 9. Every vertex must be dispatched once, 3,072 cases in all.
+
+We checked the case on a copy of the RTL in which only entry 9's compare
+with bank 3 sees bit 6 of the lookup's instance at 0, in every slice. The
+bench before the change passes that copy, and the new bench fails it at the
+first five slices before it stops at ten failures::
+
+  BENCH FAIL cycle 80603: instance bit: slice 3 dispatched 7 lanes for 8 vertices (bit 6, high first 1, pad 0, rotation 2)
+  BENCH FAIL: stopped after 10 failures
+
+The instanced test now runs 252 us of simulated time instead of 21 us, and
+its watchdog is 250,000 cycles. The twelve bench runs stay under 15 seconds
+together.
+
+Mutant 93 forces the key compare against the newer bypass register to
+false. We take it as equivalent. That compare can only be true for a lookup
+of the same vertex in the same bank one cycle after its fill. Such an entry
+was pending while the first lookup sat in S3, so it is a follower of that
+lookup and never a candidate (``candidate`` excludes ``follower`` in
+``vrs_steer``). A lookup of a new epoch meets a flush in that cycle, which
+blocks a hit anyway. So the forced false gives the result of the real
+compare in every reachable state. This is an argument from the RTL and was
+not proved formally.
