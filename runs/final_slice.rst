@@ -379,6 +379,12 @@ netlist grew 6.2% in cell area, not 8%.
 The clock pin slew of 58.6 ps leaves 1.4 ps, and the VSS drop 0.07 mV; both
 are listed as thin margins.
 
+Sign-off run 5 (``--record``) on the same database, with the final bench
+that adds the instance pairs one bit apart (``runs/final_top.rst``), gave
+SIGNOFF PASS with 29 checks and the same figures. Its mutants check again
+caught 30 of 30 mutants and 18 of 20 control mutants, with survivors 96 and
+99.
+
 The picture of the routed final slice (``runs/vrs_slice_final_routed.png``)
 is written by ``make slice-routed-image REV=final`` from run 4's database.
 The band without M6 (cyan) is the strip along the south edge, and the six

@@ -452,6 +452,15 @@ The instanced test now runs 252 us of simulated time instead of 21 us, and
 its watchdog is 250,000 cycles. The twelve bench runs stay under 15 seconds
 together.
 
+Both final configurations were then signed off again with the new bench,
+each with ``--record``, side by side at seven threads. Run 5 of the final
+top gives SIGNOFF PASS with 30 checks passed, and its mutants check catches
+30 of 30 mutants and 19 of 20 control mutants, with 93 the only survivor.
+Run 5 of the final slice gives SIGNOFF PASS with 29 checks passed, with its
+survivors 96 and 99 as before (``runs/final_slice.rst``). Every timing, IR
+and power figure of both equals the run before, to the last digit but one
+of the top's power (143.94 mW).
+
 Mutant 93 forces the key compare against the newer bypass register to
 false. We take it as equivalent. That compare can only be true for a lookup
 of the same vertex in the same bank one cycle after its fill. Such an entry

@@ -52,7 +52,7 @@ vrs_top-final,exceptions,16
 vrs_top-final,hold_slack_ns,0.006149
 vrs_top-final,max_delays_ns,1.25
 vrs_top-final,period_ns,1.25
-vrs_top-final,power_mw,143.944
+vrs_top-final,power_mw,143.943
 vrs_top-final,setup_slack_ns,0.015033
 vrs_top-final,synth_cells,18489
 vrs_top-final,timed_endpoints,32714

@@ -20,11 +20,12 @@ slices 0 and 1 and slices 2 and 3.
 
 Base revision figures come from the databases built by the flow of commit
 7169ff0 (top run I, on slice run 7 of commit 01b4648) and from the sign-off
-runs on them (`runs/closure_base.rst`). The final slice comes from the flow
-of commit 092ad64, whose slice stages this commit keeps, and from its
-sign-off run 4 (`runs/final_slice.rst`). The final top comes from the flow of
-commit a40955f, which this commit's flow equals, and from its sign-off run 3
-and own checks (`runs/final_top.rst`).
+runs on them (`runs/closure_base.rst`). The final slice comes from the flow of
+commit 092ad64, whose slice stages this commit keeps, and from its
+sign-off runs 4 and 5 (`runs/final_slice.rst`). The final top comes from the
+flow of commit 9e0394e, which this commit's flow equals, and from its
+sign-off runs 4 and 5 and own checks (`runs/final_top.rst`). The release runs
+are in `runs/release.rst`.
 
 - **Base revision: both levels pass sign-off, each in a run of its own, and
   every own check passes on them.** Slice sign-off run 8 gives SIGNOFF PASS,
@@ -33,18 +34,20 @@ and own checks (`runs/final_top.rst`).
   at SS, hold +2.8 ps at FF in func). It is not signed off as the
   specification defines it, because one `make signoff` from a clean checkout
   has not run.
-- **Final revision: the slice passes sign-off; the top is open on one
-  routing marker and one flat check.** The final slice, built in the base's
-  frozen floorplan with its in-flight registers kept out of the M6-free band
-  and its last setup misses closed by threshold swaps on the routed
-  database, gives SIGNOFF PASS in sign-off run 4 (29 checks, the frozen pins,
-  pin order and outline among them). The final top gives SIGNOFF OPEN in
-  sign-off run 3: 29 checks pass, the frozen pins, pin order, outline and
-  slice places among them, and routing is open on one M3 spacing marker
-  that the detailed route left beside a VSS via stack of the spine. Its scan
-  shift, reset check, level checks and hand-off views pass. Flat timing
-  passes setup and hold in both modes, but the boundary skew of slice 3 is
-  73.5 ps against 62.5 ps.
+- **Final revision: both levels pass sign-off, each in a run of its own,
+  and every own check passes on them.** The final slice, built in the
+  base's frozen floorplan with its in-flight registers kept out of the
+  M6-free band and its last setup misses closed by threshold swaps on the
+  routed database, gives SIGNOFF PASS in sign-off run 5 (29 checks, the
+  frozen pins, pin order and outline among them). The final top gives
+  SIGNOFF PASS in sign-off run 5 (30 checks, the frozen pins, pin order,
+  outline and slice places among them), after its finish moved the one via
+  that the detailed route left too close to a VSS via stack and slowed the
+  two clock buffers that brought slice 3's clock early. Flat timing passes
+  in both modes, with every slice's boundary skew within 62.5 ps. Its scan
+  shift, reset check, level checks and hand-off views pass. Like the base,
+  it is not signed off as the specification defines it, because one `make
+  signoff` from a clean checkout has not run.
 - **RTL.** One change since the freeze at e4126c5, with its report lines in
   commit 0864390: the dispatch clusters hold a stalled port through the
   registers' data input instead of the clock gate enable. The final revision
@@ -52,9 +55,9 @@ and own checks (`runs/final_top.rst`).
 
 | Target (specification) | Limit | Base | Final | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1,250 ps | slice +24.3 ps; top +12.3 ps (`disp_ready[3]`); flat +12.3 ps in func, +826.7 ps in shift | slice +11.3 ps; top +15.0 ps (`disp_ready[3]`); flat +14.0 ps in func, +880.1 ps in shift | base: slice sign-off run 8, top sign-off run 6, `make flat-timing`; final: slice sign-off run 4, top sign-off run 3, `make flat-timing REV=final` |
+| Core clock, setup at SS 0.63 V 100 C | 1,250 ps | slice +24.3 ps; top +12.3 ps (`disp_ready[3]`); flat +12.3 ps in func, +826.7 ps in shift | slice +11.3 ps; top +15.0 ps (`disp_ready[3]`); flat +14.0 ps in func, +880.1 ps in shift | base: slice sign-off run 8, top sign-off run 6, `make flat-timing`; final: slice and top sign-off runs 5, `make flat-timing REV=final` on top run 4 |
 | Hold at FF | 10 ps uncertainty | slice +2.8 ps; top +12.9 ps; flat +2.8 ps in both modes | slice +1.2 ps; top +6.1 ps; flat +1.4 ps in both modes | same |
-| Fabric clock | 2,500 ps | met | met | top sign-off runs 6 and 3 |
+| Fabric clock | 2,500 ps | met | met | top sign-off runs 6 and 5 |
 | Lookups per 1,000 cycles | at least 8,000 | 8,000 | 8,000 | bench `test=workload` in each revision's sign-off |
 | Hit latency | at most 14 cycles | 14 | 14 | bench `test=latency` |
 | Slice utilization | 50% base, about 54% final, routed | 48.2% | 50.0% | `make levels-check` (final: slice of run 4's database, with the base top) |
@@ -62,47 +65,47 @@ and own checks (`runs/final_top.rst`).
 | Top channels | at most 10 um | 5.98 to 6.03 um between slices, 4.05 to 4.12 um to the die edge | same | `make levels-check` |
 | SLVT share | at most 25% of cells | slice 12.2%, top 4.8%, chip 11.3% | slice 18.5%, top 4.6%, chip 16.9% | `make levels-check` |
 | Slice cells | 25,000 planned, about 27,000 final | 29,691 synthesized, 31,899 placed | 31,559 synthesized (+6.3%), 32,755 routed | slice runs, sign-off |
-| Top cells, own logic | 14,000 planned | 34,558 placed, with 9,531 hold buffers | 34,039 placed, with 8,395 hold buffers after the tree and 843 in the ECO | top run I; final top sign-off run 3 |
+| Top cells, own logic | 14,000 planned | 34,558 placed, with 9,531 hold buffers | 34,039 placed, with 8,395 hold buffers after the tree and 843 in the ECO | top run I; final top sign-off run 5 |
 | Static IR drop | 0.8% slice, 1.2% top | slice 0.745% (5.2 mV); top 0.56% VDD, 0.52% VSS | slice 0.56% VDD (3.89 mV), 0.79% VSS (5.53 mV); top 0.54% VDD, 0.62% VSS | sign-off runs |
 | Power, workload | none given | slice 16.89 mW; block 143.8 mW (estimate, slices by their own runs) | slice 16.92 mW; block 143.9 mW (estimate) | sign-off runs |
-| Clock balance at port registers | 62.5 ps | top 26.7 ps at SS; slice 29.0 ps; across the slice boundary at most 61.0 ps | top 29.5 ps at SS; slice 44.8 ps; across the slice boundary 73.5 ps at slice 3 (open) | sign-off runs, `make flat-timing` |
+| Clock balance at port registers | 62.5 ps | top 26.7 ps at SS; slice 29.0 ps; across the slice boundary at most 61.0 ps | top 29.5 ps at SS; slice 44.8 ps; across the slice boundary at most 56.5 ps (slice 0 at FF; slice 3 48.0 ps at SS, 73.5 ps before the finish's clock swaps) | sign-off runs, `make flat-timing` |
 | Clock pin slew at TT | 60 ps | top 33.5 ps; slice under 60 ps | top 29.1 ps; slice 58.6 ps | sign-off runs |
-| Top clock insertion at SS | planned about 740 ps | 748.1 ps target after the tree; 697 ps mean at the port registers after routing | 754.8 ps target after the tree; 711.9 ps mean at the port registers after routing | top run I; final top sign-off run 3 |
+| Top clock insertion at SS | planned about 740 ps | 748.1 ps target after the tree; 697 ps mean at the port registers after routing | 754.8 ps target after the tree; 711.9 ps mean at the port registers after routing | top run I; final top sign-off run 5 |
 | Scan shift | every chain | 4 slice chains and 36 top chains | 4 slice chains and 36 top chains | `make scan-slice scan-top` |
-| Global route overflow, DRC | 0 | slice 0 and 0; top 0 and 0 | slice 0 and 0; top overflow 0, DRC deck 0, one router spacing marker (open) | flow runs, sign-off |
-| Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | slice 30 of 30 and 18 of 20 (survivors 96 and 99, both taken as equivalent) | base: mutant runs of the bench of 0e1d424; final: slice sign-off run 4 |
+| Global route overflow, DRC | 0 | slice 0 and 0; top 0 and 0 | slice 0 and 0; top overflow 0, DRC deck 0, router markers 0 (one moved in the finish) | flow runs, sign-off |
+| Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | slice 30 of 30 and 18 of 20 (survivors 96 and 99, both taken as equivalent); top 30 of 30 and 19 of 20 (survivor 93, taken as equivalent) | base: mutant runs of the bench of 0e1d424; final: slice and top sign-off runs 5 |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off runs |
 
 The four-state reset check (`make xcheck`) passed on the RTL of 0864390. The CI steps of `make ci` passed 9 of 9 on a fresh clone of commit 1643536 with an empty home folder, in 12.9 minutes; the commits after it change only the README and the run records. `make xcheck REV=final` passes on the final RTL.
 
 Open items:
 
-- Final top, routing (pending list): one M3 spacing marker between the scan
-  enable net `net11743` and a VSS via stack of the spine grid at (221.985,
-  123.906 um), beside the SE pin of `u_dispatch.g_queue[1].credit_q`. The
-  ECO's detailed route held it for its last 40 of 64 iterations, and a
-  reroute of that net alone stopped on a pin without an access point.
-- Final top, flat timing (pending list): the top's registers on slice 3's
-  ports run 73.5 ps after the slice's own port registers at SS, against
-  62.5 ps. The tree balances the slices by their models with placement
-  estimates of the trunk, and put slice 3's registers at 775.4 ps where the
-  routed hierarchy has 663.3 ps. Setup and hold pass flat in both modes. A
-  fix rebuilds the final top from its clock tree.
-- `signoff run --release` gives SIGNOFF PASS on the base slice, the final
-  slice and the base top, each on the database that its sign-off record
-  names (`runs/release.rst`). The final top's was not run, since its routing
-  is open. Release 1.0 is not declared, because no clean-checkout `make
-  signoff` has run and the final top is not signed off.
+- The pending list is empty. `signoff run --release` gives SIGNOFF PASS on
+  all four configurations (base and final slice, base and final top), each
+  on the database that its sign-off record names (`runs/release.rst`).
+  Release 1.0 is not declared, because no clean-checkout `make signoff` has
+  run.
+- The final top's finish mends what its ECO left: a via of the scan enable
+  net that the detailed route put too close to a VSS via stack moves along
+  its pin (`flow/vrs_top/route_repair.tcl`), and slice 3's clock buffers
+  take a slower flavour. The repair handles only a signal via beside a
+  supply's spacing marker. Another ECO reroute could leave a marker of
+  another kind, which would stop sign-off again.
+- The slices' clock pins are balanced by their models with placement
+  estimates of the trunk, so the routed trunk differs by up to 112 ps from
+  the estimate (slice 3). The finish corrects an early slice by threshold
+  swaps only, which can slow a pin but never speed it up.
 - `make signoff` has not run from a clean checkout in one go, so neither
   revision is signed off as the specification defines it. On this machine
   the base revision alone takes about 7.5 hours (slice 3, top 3, the
   sign-off runs 1.5), and both revisions about twice that, which is more
   than one working session here.
-- Thin margins of the final slice (sign-off run 4): VSS drop 5.53 mV against
-  5.6 mV, clock pin slew 58.6 ps against 60 ps, hold +1.2 ps at FF. The VSS
-  figure sits in the row below the halo of tag banks 2 and 3, whose VSS rail
-  has no via to the straps for about 22 um and where the clock tree placed
-  three delay buffers.
+- Thin margins of the final slice (sign-off runs 4 and 5): VSS drop 5.53 mV
+  against 5.6 mV, clock pin slew 58.6 ps against 60 ps, hold +1.2 ps at FF.
+  The VSS figure sits in the row below the halo of tag banks 2 and 3, whose
+  VSS rail has no via to the straps for about 22 um and where the clock tree
+  placed three delay buffers. In the final hierarchy, slice 0's flat
+  boundary skew at FF is 56.5 ps against 62.5 ps.
 - The final slice reaches 50.0% routed utilization, not the plan's about
   54%, because its netlist grew 6.2% in cell area rather than 8%.
 - In shift, OpenSTA passes no rising edge through a clock gate whose SE is
@@ -121,7 +124,12 @@ Open items:
   99 (the compactor's `group_break` enable, final revision) survive. We found
   both equivalent at the slice's ports, and the Interface specification now
   states that a field travelling with a valid is defined only while the
-  valid is 1.
+  valid is 1. Mutant 93 of the final top (the newer fill bypass register's
+  tag compare forced false) survives too. We take it as equivalent, because
+  a lookup can only meet its own vertex in that register if it was a
+  follower of the first lookup, which is never picked. That is an argument
+  from the RTL, not a proof. Mutant 23 of the final top survived runs 3 and
+  4 and is caught since the bench's instance pairs one bit apart.
 - `flow/vrs_top/outline.tcl` sizes the spine for 949 crossing wires; the plan
   now counts 965.
 - Code repeated between files that the build stamps cover, so that sharing
@@ -132,10 +140,10 @@ Open items:
   routed extraction in `flow/scripts/vt_swap.tcl` and
   `flow/vrs_top/clock_repeaters.tcl`.
 - Hand-off: `make handoff` built all 28 views of the base revision (slice
-  run 7, top run I) and of the final revision (final slice sign-off run 4,
-  final top sign-off run 3), and `make handoff-check` passes on both; the
-  pin tables of the two revisions are equal. No chip-level use of the views
-  has been tried.
+  run 7, top run I) and of the final revision (the final slice of sign-off
+  run 4, the final top of sign-off run 4), and `make handoff-check` passes
+  on both; the pin tables of the two revisions are equal. No chip-level use
+  of the views has been tried.
 
 ## Layout of the repository
 
