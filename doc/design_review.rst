@@ -242,9 +242,12 @@ with the same testbench (``+revision=1``).
      - instanced run, two instances of one index on every slice, meeting in
        the merge, in each bypass register and in the macro (passes on both
        revisions, and fails with the instance left out of the merge, of
-       either bypass register or of the tag compare); S3 pipeline model,
-       instances configuration (passes; without the instance in the merge
-       or in the tag compare it finds the fault)
+       either bypass register or of the tag compare); instanced run of the
+       final revision, pairs of instances one bit apart on every window
+       entry for each of the 16 bits (passes, and fails with bit 6 of one
+       merge compare forced low); S3 pipeline model, instances
+       configuration (passes; without the instance in the merge or in the
+       tag compare it finds the fault)
    * - F2
      - One draw numbers more than 65,536 instances. Instance 65,536
        carries ID 0 again and hits the tags that instance 0 left in a block

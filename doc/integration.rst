@@ -502,7 +502,7 @@ instead of 83.831 um of the 84.78 um height. ``make handoff-slice
 REV=final`` built the slice's 14 views from that database, ``make
 handoff-check REV=final HANDOFF_LEVELS=vrs_slice`` finds all of them, and the
 pin order table equals the base's. ``make handoff-top REV=final`` built the
-top's 14 views from the final top of sign-off run 3 (``runs/final_top.rst``),
+top's 14 views from the final top of sign-off runs 4 and 5 (``runs/final_top.rst``),
 ``make handoff-check REV=final`` finds all 28 views of the revision, and the
 top's pin order table equals the base's line for line.
 
@@ -603,11 +603,12 @@ list state them:
 - ``flow/vrs_top/outline.tcl`` sizes the spine for 949 crossing wires, and
   the plan now counts 965.
 - ``make signoff`` has not run from a clean checkout in one go.
-- The final revision is not signed off. Its slice passes sign-off (run 4)
-  with thin margins: 0.79% VSS drop against 0.8%, clock pin slew 58.6 ps
-  against 60 ps and hold +1.2 ps at FF. Its top passes every check of
-  sign-off run 3 but one: the detailed route left one M3 spacing marker
-  between a scan enable net and a VSS via stack of the spine grid at
-  (221.985, 123.906 um), which stands in the sign-off pending list.
+- Both levels of the final revision pass sign-off, each in a run of its
+  own (slice and top sign-off runs 5), but not from one clean-checkout
+  ``make signoff``. The slice's margins are thin: 0.79% VSS drop against
+  0.8%, clock pin slew 58.6 ps against 60 ps and hold +1.2 ps at FF. The
+  top's finish moved one scan enable via away from a VSS via stack of the
+  spine grid and slowed slice 3's two clock buffers, after which routing
+  and flat timing pass.
 - No chip-level connection to the top's abstract, and no chip-level timing
   with the top's models, has been tried.

@@ -76,7 +76,7 @@ are in `runs/release.rst`.
 | Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | slice 30 of 30 and 18 of 20 (survivors 96 and 99, both taken as equivalent); top 30 of 30 and 19 of 20 (survivor 93, taken as equivalent) | base: mutant runs of the bench of 0e1d424; final: slice and top sign-off runs 5 |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off runs |
 
-The four-state reset check (`make xcheck`) passed on the RTL of 0864390. The CI steps of `make ci` passed 9 of 9 on a fresh clone of commit 1643536 with an empty home folder, in 12.9 minutes; the commits after it change only the README and the run records. `make xcheck REV=final` passes on the final RTL.
+The four-state reset check (`make xcheck`) passed on the RTL of 0864390. The CI steps of `make ci` passed 9 of 9 on a fresh clone of commit ea33c98 with an empty home folder, in 13.2 minutes; the commits after it change only the README and the documents. `make xcheck REV=final` passes on the final RTL.
 
 Open items:
 
