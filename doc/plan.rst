@@ -625,6 +625,14 @@ Clocks
   top, sign-off run 1). The final top's ECO gives the loads of a clock net
   over 290 ps a repeater at the nearest remaining load, which costs them one
   buffer stage of insertion delay.
+- The slice pins are balanced with placement estimates of the trunk's wires,
+  which the routed trunk can miss by over 100 ps. A slice's flat boundary
+  skew at SS is about 30 ps plus the time by which its pin comes before the
+  mean of the eight slice pins. The final top's finish therefore gives the
+  clock buffers of a slice whose pin is more than 30 ps early the next
+  slower threshold flavour, from the pin toward the root. This moved slice
+  3's pin by 25 ps and its skew from 73.5 to 48.0 ps (final top, sign-off
+  run 4).
 - Inside a slice each macro clock pin is driven by its own gate, and the gates
   hang on the register tree, so the macros are clocked with the flops that
   launch their addresses and data.
