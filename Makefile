@@ -55,36 +55,25 @@ model:
 	$(MAKE) -C model/murphi model
 
 # SIGN-OFF
-# Both levels are built to GDS and judged by the sign-off command, the slice
-# first, since the top reads its run. The project's own checks follow. Every
-# step runs, and the summary counts those that failed.
-# The base revision goes first. The final revision follows with the same
-# steps, because it is built in the base's floorplan, and its scan and level
-# checks write to folders of their own.
-SIGNOFF_STEPS := signoff-slice signoff-top xcheck scan-slice scan-top flat-timing levels-check
-SIGNOFF_FINAL := REV=final SCAN_BUILD=$(BUILD)/scan/final
+# Both levels of both revisions are built to GDS and judged by the sign-off
+# command, each slice before its top, since the top reads the slice's run.
+# The project's own checks follow. The final revision is built in the base's
+# floorplan, and its scan and level checks write to folders of their own.
+# Steps that do not depend on each other run side by side, in the order of
+# scripts/signoff_schedule.sh. Every step runs, and the summary counts those
+# that failed.
 SIGNOFF_CONFIG_SUFFIX := $(if $(filter final,$(REV)),_final)
 
 .PHONY: signoff signoff-slice signoff-top bumps
 
 signoff-slice: slice-final
-	$(SIGNOFF) run signoff/vrs_slice$(SIGNOFF_CONFIG_SUFFIX).toml -j $(THREADS)
+	$(call memory_lock,shared) $(SIGNOFF) run signoff/vrs_slice$(SIGNOFF_CONFIG_SUFFIX).toml -j $(THREADS)
 
 signoff-top: top-final $(if $(filter final,$(REV)),frozen-start)
-	$(SIGNOFF) run signoff/vrs_top$(SIGNOFF_CONFIG_SUFFIX).toml -j $(THREADS)
+	$(call memory_lock,shared) $(SIGNOFF) run signoff/vrs_top$(SIGNOFF_CONFIG_SUFFIX).toml -j $(THREADS)
 
 signoff:
-	failed=0
-	for step in $(SIGNOFF_STEPS); do
-	  echo "=== $$step"
-	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAILED $$step"; }
-	done
-	for step in $(SIGNOFF_STEPS); do
-	  echo "=== $$step, final revision"
-	  $(MAKE) --no-print-directory $$step $(SIGNOFF_FINAL) || { failed=$$((failed + 1)); echo "FAILED $$step, final revision"; }
-	done
-	echo "signoff: $$failed of $$((2 * $(words $(SIGNOFF_STEPS)))) steps failed"
-	test $$failed -eq 0
+	BUILD=$(BUILD) MAKE=$(MAKE) scripts/signoff_schedule.sh
 
 # The top's supply sources stand at its bumps, placed on its M9 straps.
 bumps: $(TOP_RESULTS)/2_floorplan.odb

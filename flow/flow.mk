@@ -51,6 +51,16 @@ stamp = set -o pipefail && mkdir -p $(dir $@) && \
 .PHONY: flow-always
 flow-always:
 
+# MEMORY LOCK
+# make signoff builds the levels side by side and names a lock file here
+# (scripts/signoff_schedule.sh). The top's detailed route, routed ECO and
+# finish take up to 48 GB, so they hold the lock alone. The slice's take it
+# shared, as do the sign-off runs and the flat checks. The lock is on file
+# descriptor 9 of the recipe's shell, so it holds to the end of the recipe.
+FLOW_MEMORY_LOCK ?=
+memory_lock = $(if $(FLOW_MEMORY_LOCK),exec 9>>$(FLOW_MEMORY_LOCK) && flock --$(1) 9 &&)
+level_lock = $(call memory_lock,$(if $(filter vrs_top,$(1)),exclusive,shared))
+
 # SLICE
 SLICE_BUILD := $(call level_dir,vrs_slice)
 SLICE_RESULTS := $(SLICE_BUILD)/results
@@ -153,7 +163,7 @@ $$($(3)_BUILD)/stamps/route.hash: $$($(3)_RESULTS)/5_1_grt.odb flow-always
 	@$$(call stamp,$$($(3)_CONFIG),LIBRARIES|ROUTING,$$($(3)_RESULTS)/5_1_grt.odb $$($(3)_RESULTS)/5_1_grt.sdc)
 
 $$($(3)_RESULTS)/5_2_route.odb: $$($(3)_BUILD)/stamps/route.hash
-	$$(call orfs,$(2)) do-5_2_route
+	$$(call level_lock,$(2)) $$(call orfs,$(2)) do-5_2_route
 
 # The ECO runs on the routed database ahead of the fill, as its first step.
 # The final top starts it with repeaters for its far clock loads.
@@ -162,7 +172,7 @@ $$($(3)_BUILD)/stamps/eco.hash: $$($(3)_RESULTS)/5_2_route.odb flow-always
 	  $$(if $$(FLOW_FINAL),$$(wildcard $$(FLOW_DIR)/$(2)/clock_repeaters.tcl)))
 
 $$($(3)_RESULTS)/5_route.odb: $$($(3)_BUILD)/stamps/eco.hash
-	$$(call orfs,$(2)) do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(call level_lock,$(2)) $$(call orfs,$(2)) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # In the final revision the finish can close the last setup misses by
 # threshold swaps (VRS_VT_SETUP_MARGIN in the level's final.mk), and the final
@@ -173,7 +183,7 @@ $$($(3)_BUILD)/stamps/final.hash: $$($(3)_RESULTS)/5_route.odb flow-always
 	  $$(wildcard $$(FLOW_DIR)/$(2)/finish_swaps.tcl $$(FLOW_DIR)/$(2)/route_repair.tcl)))
 
 $$($(3)_RESULTS)/6_final.gds: $$($(3)_BUILD)/stamps/final.hash
-	$$(call orfs,$(2)) do-finish do-gds
+	$$(call level_lock,$(2)) $$(call orfs,$(2)) do-finish do-gds
 
 $$($(3)_RESULTS)/6_final.odb $$($(3)_RESULTS)/6_final.spef $$($(3)_RESULTS)/6_final.v: $$($(3)_RESULTS)/6_final.gds
 

@@ -41,7 +41,7 @@ levels-estimate:
 # Setup is judged at the slow corner and hold at the fast one, in each mode,
 # each in a session of its own. Every session runs before the verdict.
 flat-timing: $(if $(filter estimate,$(LEVELS_PARASITICS)),levels-estimate)
-	mkdir -p $(LEVELS_OUT)
+	$(call memory_lock,shared) mkdir -p $(LEVELS_OUT)
 	failed=""
 	for mode in $(LEVELS_MODES); do
 	  for corner in SS FF; do

@@ -59,6 +59,7 @@ scan-slice: $(SCAN_SLICE_NETLIST)
 	grep -qx 'SCAN PASS' $(SCAN_BUILD)/slice/run.log
 
 scan-top: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)
+	$(call memory_lock,shared) true
 	$(call scan_trace,top,36,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST))
 	$(call scan_$(SCAN_TOP_SIMULATOR),top,36,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST))
 	grep -qx 'SCAN PASS' $(SCAN_BUILD)/top/run.log

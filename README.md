@@ -175,13 +175,17 @@ lock,design,bench,coverage` on the slice, the slice flow through global and
 detailed placement with its stage checks, our floorplan and scan check, and
 `signoff run --early` on the placed slice and on the top's netlist.
 
-`make signoff` builds both levels of the base revision to GDS, runs the
-sign-off command on the slice and then the top, and our own checks: the
+`make signoff` builds both levels of both revisions to GDS, runs the
+sign-off command on each slice and then its top, and our own checks: the
 four-state reset check, the scan shift through every chain (`make scan-slice
 scan-top`), flat timing across the hierarchy in both modes at SS and FF
 (`make flat-timing`) and the level targets (`make levels-check`:
-utilization, channels, Vt mix). It then does the same for the final revision
-(`REV=final`), built in the base's floorplan. It takes many hours. `make
+utilization, channels, Vt mix). The final revision (`REV=final`) is built in
+the base's floorplan. Steps that do not depend on each other run side by
+side (`scripts/signoff_schedule.sh`), and the top's detailed route, routed
+ECO and finish, which take up to 48 GB, hold a lock file alone while they
+run. Each step leaves its log and result in `build/signoff_steps`. The run
+takes about 11 hours on 15 cores. `make
 handoff` builds the hand-off views of a revision and `make handoff-check`
 checks them (doc/integration.rst). Other targets: `make slice-place`, `make
 top-synth`, `make slice-views`, `make final-sources`, `make frozen-start`,
