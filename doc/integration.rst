@@ -601,7 +601,9 @@ list state them:
   62.5 ps.
 - The top's ECO routes every signal net again and peaked at 47.7 GB in run I.
 - ``flow/vrs_top/outline.tcl`` sizes the spine for 949 crossing wires, and
-  the plan now counts 965.
+  the plan counts 965. The script stays as it is, since the frozen outline
+  rests on it, and the 965 wires take 40.6% of the counted tracks instead of
+  40% (plan, Spine). Both revisions' tops routed with no overflow.
 - ``make signoff`` has not run from a clean checkout in one go.
 - Both levels of the final revision pass sign-off, each in a run of its
   own (slice and top sign-off runs 5), but not from one clean-checkout

@@ -804,7 +804,7 @@ The first synthesis and placement replaced these estimates (run record "Top
 placement, base revision"). The slice abstract is 134.352 x 84.780 um. Edge
 channels of 4.05 um put the core on the site and row grid, and ``place_macro``
 adds one M5 pitch for the track snap, so the die is 563.598 um wide. The spine
-that routes is 28.08 um (below), which makes the die 205.7 um high.
+that routes is 41.04 um (below), which makes the die 218.7 um high.
 
 Spine
 -----
@@ -858,9 +858,23 @@ routing. The first global route showed that two thirds of the tracks is too
 much to count on. With the spine sized that way (15.12 um, the outline script
 rounds to whole rows) global routing overflowed by 41,231, mostly on M6 east
 of the die centre and over the backs of the slices, where the abstract leaves
-no capacity. Counting half of the tracks for through wires gives 28.08 um and
-an overflow of 77, all inside the spine, which the detailed router is expected
-to absorb. We use 28.08 um.
+no capacity. Counting half of the tracks gave 28.08 um, which routed after
+placement with an overflow of 77 but overflowed again once the clock tree and
+about 7,000 hold buffers stood in the middle third (625 edges after five
+rounds of rip-up). Counting two fifths gives 41.04 um (152 rows), and no
+global route of the top has overflowed since. That outline was frozen at RTL
+freeze.
+
+The wire count that holds is the table's 965. ``flow/vrs_top/outline.tcl``
+still sizes the spine for 949, a count made when the slice's events were
+taken as 11 bits instead of 15 (design review, F7). We keep the script as it
+is, because the frozen outline rests on it. At 965 it would ask for 41.95 um
+of routing height and a spine of 156 rows, 1.08 um taller. On the 41.04 um
+spine the 965 wires take 40.6% of the 2,379 counted tracks instead of 40%.
+The routed top closed at that share in both revisions: the global routes of
+base run I and final run 4 had no overflow, and their detailed routes ended
+with no violation (run records "Closure of the base revision" and "Final top
+in the frozen floorplan").
 
 Fetch bus
 ---------

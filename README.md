@@ -130,8 +130,10 @@ Open items:
   follower of the first lookup, which is never picked. That is an argument
   from the RTL, not a proof. Mutant 23 of the final top survived runs 3 and
   4 and is caught since the bench's instance pairs one bit apart.
-- `flow/vrs_top/outline.tcl` sizes the spine for 949 crossing wires; the plan
-  now counts 965.
+- `flow/vrs_top/outline.tcl` sizes the spine for 949 crossing wires and the
+  plan counts 965. The script stays, because the frozen outline rests on it.
+  The 965 wires take 40.6% of the spine's counted tracks instead of 40%, and
+  both tops routed with no overflow (doc/plan.rst, Spine).
 - Code repeated between files that the build stamps cover, so that sharing
   it would rebuild a signed-off database: the spine bounds in
   `flow/vrs_top/port_registers.tcl` and `long_wires.tcl`, the leaf search in
