@@ -28,6 +28,7 @@ include flow/flow.mk
 include tests/scan/scan.mk
 include scripts/levels.mk
 include eco/eco.mk
+include tests/formal/formal.mk
 include flow/handoff.mk
 
 # FUNCTION AND EARLY SIGN-OFF

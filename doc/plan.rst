@@ -1157,3 +1157,56 @@ Beyond the testbench, ``signoff`` checks the RTL and netlists, coverage,
 mutants, equivalence, crossings, timing, layout and IR drop. Our own scripts
 cover the scan shift simulation, a four-state reset simulation, flat timing
 across the hierarchy, utilization, channels, Vt mix and the floorplan rules.
+
+Formal checks
+-------------
+
+A mutant that survives the testbench gets a better test, or a proof that it
+cannot be seen at the ports. ``make formal`` runs the proofs in
+``tests/formal`` with SymbiYosys, and each check also has a ``-bad`` goal that
+must fail on a deliberately broken copy. Each check makes its mutated copy
+itself, and stops if the mutated text is not found exactly once.
+
+Fill bypass compare of the final tag bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 93 of the final top holds the tag compare of the newer bypass register
+(``recent_tag == lookup_tag`` in ``vrs_tag_bank``) at 0. That matters only if
+the S3 lookup carries the key of the miss that the bank filled one advancing
+edge before. ``make fill-bypass`` proves on the final RTL, in five tasks
+(smtbmc with z3, k-induction), that this never happens. Each task assumes only
+what the tasks before it proved:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 66 16
+
+   * - Task
+     - Proves
+     - Time
+   * - compactor
+     - A push never offers more than eight lookups
+     - 0 s
+   * - steer_window
+     - Window occupancy follows head and count, and marker entries are done
+     - 43 s
+   * - steer_epoch
+     - Epochs never decrease from head to tail
+     - 85 s
+   * - steer
+     - Each S3 lookup is its bank's issued entry in the head's epoch, a stall
+       holds it, and an advancing edge never launches the key of the bank's
+       previous lookup
+     - 146 s
+   * - miter
+     - Under those rules the mutated bank gives the same ``hit``,
+       ``hit_slot`` and tag macro writes as the bank as written
+     - 13 s
+
+Every other input is free after a reset in the first cycle, among them
+``advance`` and the macro's read word, which both banks of the miter share.
+``scan_en`` is 0. A pending entry with the same key in the same epoch is a
+follower and is never picked, which is the rule the proof rests on. The goal
+took 5 min 0 s on one thread. ``make fill-bypass-bad`` removes the follower
+term from the pick and holds the older register's tag compare at 0, and both
+tasks fail (traces at steps 9 and 7).

@@ -73,7 +73,7 @@ are in `runs/release.rst`.
 | Top clock insertion at SS | planned about 740 ps | 748.1 ps target after the tree; 697 ps mean at the port registers after routing | 754.8 ps target after the tree; 711.9 ps mean at the port registers after routing | top run I; final top sign-off run 5 |
 | Scan shift | every chain | 4 slice chains and 36 top chains | 4 slice chains and 36 top chains | `make scan-slice scan-top` |
 | Global route overflow, DRC | 0 | slice 0 and 0; top 0 and 0 | slice 0 and 0; top overflow 0, DRC deck 0, router markers 0 (one moved in the finish) | flow runs, sign-off |
-| Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | slice 30 of 30 and 18 of 20 (survivors 96 and 99, both taken as equivalent); top 30 of 30 and 19 of 20 (survivor 93, taken as equivalent) | base: mutant runs of the bench of 0e1d424; final: slice and top sign-off runs 5 |
+| Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | slice 30 of 30 and 18 of 20 (survivors 96 and 99, both taken as equivalent); top 30 of 30 and 19 of 20 (survivor 93, proved equivalent by `make fill-bypass`) | base: mutant runs of the bench of 0e1d424; final: slice and top sign-off runs 5 |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off runs |
 
 The four-state reset check (`make xcheck`) passed on the RTL of 0864390. The CI steps of `make ci` passed 9 of 9 on a fresh clone of commit ea33c98 with an empty home folder, in 13.2 minutes; the commits after it change only the README and the documents. `make xcheck REV=final` passes on the final RTL.
@@ -125,10 +125,10 @@ Open items:
   both equivalent at the slice's ports, and the Interface specification now
   states that a field travelling with a valid is defined only while the
   valid is 1. Mutant 93 of the final top (the newer fill bypass register's
-  tag compare forced false) survives too. We take it as equivalent, because
-  a lookup can only meet its own vertex in that register if it was a
-  follower of the first lookup, which is never picked. That is an argument
-  from the RTL, not a proof. Mutant 23 of the final top survived runs 3 and
+  tag compare forced false) survives too. `make fill-bypass` proves it
+  equivalent: a lookup can only meet its own vertex in that register if it
+  was a follower of the first lookup, which is never picked (doc/plan.rst,
+  Formal checks). Mutant 23 of the final top survived runs 3 and
   4 and is caught since the bench's instance pairs one bit apart.
 - `flow/vrs_top/outline.tcl` sizes the spine for 949 crossing wires and the
   plan counts 965. The script stays, because the frozen outline rests on it.
