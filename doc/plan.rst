@@ -1210,3 +1210,49 @@ follower and is never picked, which is the rule the proof rests on. The goal
 took 5 min 0 s on one thread. ``make fill-bypass-bad`` removes the follower
 term from the pick and holds the older register's tag compare at 0, and both
 tasks fail (traces at steps 9 and 7).
+
+Dispatch fields of the wave batcher
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 96 holds the load enable of the wave batcher's ``disp_last`` register
+at 1. ``make wave-dispatch`` runs ``vrs_wave_batcher`` beside a changed copy,
+once with that change alone and once with all five dispatch fields loaded in
+every cycle, on the RTL of both revisions (smtbmc with z3, k-induction). The
+inputs are free, and both copies power up in one state except the dispatch
+field registers. Every other register and every index queue word must stay
+equal, ``funnel_free``, ``close_full``, ``close_request`` and ``disp_valid``
+must match in every cycle, and after the first reset the fields must match
+whenever ``disp_valid`` is 1. A Yosys selection then shows that
+``vrs_slice`` reads none of the fields and drives them from
+``u_wave_batcher`` alone, so the result holds at the slice's ports under the
+rule that a field is defined only while its valid is 1. The kit's clock gate
+is a pass-through stand-in, which is exact here because the index queue model
+checks the same enables on ``ren_in`` and ``wen_in``. All four proofs pass
+in 38 to 39 s each. ``make wave-dispatch-bad`` inverts the enable, and the
+miter fails at step 6. It also adds ``disp_credit``, which the batcher
+reads, to the slice's selection, which then fails.
+
+Group break of the compactor (undecided)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 99 of the final slice drops the accept enable of the compactor's
+``group_break`` register alone, and ``last_instance`` keeps its enable. With
+no beat offered, ``vrs_slice_input`` holds the last beat that it loaded, so
+the mutant writes back the value that the register already holds. While a
+beat waits behind a full window, it writes early the value of the accept.
+After a core reset whose input register still holds a beat with survivors,
+the mutant clears ``group_break``, and the first pushed beat may lose its
+group start. That beat enters an empty window at its head, where the
+assembler never reads the start bit, and no epoch steps. We therefore expect
+no difference at the slice's ports, but this is an argument and not a proof.
+A copy that also updates ``last_instance`` in every cycle does differ, and
+the final bench's case of a group end in a busy slice catches it.
+
+``make compactor-group`` holds a slice-level miter of this relation. It
+assumes that both copies start equal in reset, that ``scan_en`` is 0, and
+that the register file macros return equal data while their pins, asserted
+equal, match. A copy with ``push_valid`` held at 1 fails at step 2
+(``make compactor-group-bad``). The proof itself is undecided: the base case
+passes, and the induction step ran for 28 minutes on smtbmc with z3 and 21
+minutes on abc pdr (7 of 24 properties proved) without an answer. The goal
+is not part of ``make formal``, and mutant 99 stays an open survivor.

@@ -73,7 +73,7 @@ are in `runs/release.rst`.
 | Top clock insertion at SS | planned about 740 ps | 748.1 ps target after the tree; 697 ps mean at the port registers after routing | 754.8 ps target after the tree; 711.9 ps mean at the port registers after routing | top run I; final top sign-off run 5 |
 | Scan shift | every chain | 4 slice chains and 36 top chains | 4 slice chains and 36 top chains | `make scan-slice scan-top` |
 | Global route overflow, DRC | 0 | slice 0 and 0; top 0 and 0 | slice 0 and 0; top overflow 0, DRC deck 0, router markers 0 (one moved in the finish) | flow runs, sign-off |
-| Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | slice 30 of 30 and 18 of 20 (survivors 96 and 99, both taken as equivalent); top 30 of 30 and 19 of 20 (survivor 93, proved equivalent by `make fill-bypass`) | base: mutant runs of the bench of 0e1d424; final: slice and top sign-off runs 5 |
+| Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | slice 30 of 30 and 18 of 20 (survivor 96 proved equivalent by `make wave-dispatch`; survivor 99 open, its proof undecided); top 30 of 30 and 19 of 20 (survivor 93, proved equivalent by `make fill-bypass`) | base: mutant runs of the bench of 0e1d424; final: slice and top sign-off runs 5 |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off runs |
 
 The four-state reset check (`make xcheck`) passed on the RTL of 0864390. The CI steps of `make ci` passed 9 of 9 on a fresh clone of commit ea33c98 with an empty home folder, in 13.2 minutes; the commits after it change only the README and the documents. `make xcheck REV=final` passes on the final RTL.
@@ -121,10 +121,13 @@ Open items:
   and 1,577). Slice outputs launch about 20 ps ahead of the top's registers
   at FF although the two are balanced at SS.
 - Mutants 96 (the slice's `disp_last` loaded while `disp_valid` is low) and
-  99 (the compactor's `group_break` enable, final revision) survive. We found
-  both equivalent at the slice's ports, and the Interface specification now
-  states that a field travelling with a valid is defined only while the
-  valid is 1. Mutant 93 of the final top (the newer fill bypass register's
+  99 (the compactor's `group_break` enable, final revision) survive. `make
+  wave-dispatch` proves 96 equivalent at the slice's ports under the
+  Interface specification's rule that a field travelling with a valid is
+  defined only while the valid is 1. For 99 we expect no difference at the
+  ports, but `make compactor-group` is undecided (induction without an
+  answer after 28 minutes on z3 and 21 on abc pdr), so 99 stays open
+  (doc/plan.rst, Formal checks). Mutant 93 of the final top (the newer fill bypass register's
   tag compare forced false) survives too. `make fill-bypass` proves it
   equivalent: a lookup can only meet its own vertex in that register if it
   was a follower of the first lookup, which is never picked (doc/plan.rst,
@@ -163,7 +166,7 @@ Open items:
 ## Building and testing
 
 Tools: OpenROAD, OpenROAD-flow-scripts with the asap7 platform in
-`$FLOW_HOME`, Yosys with read_slang, Verilator, Icarus Verilog, rumur (for
+`$FLOW_HOME`, Yosys with read_slang, SymbiYosys with z3, Verilator, Icarus Verilog, rumur (for
 `make model`) and the `signoff` command, which is the project's sign-off. Only
 a `signoff` verdict of SIGNOFF PASS counts as signed off.
 
@@ -174,8 +177,9 @@ The test command, which `.ci/run` calls:
 It runs the lint, the document build, the four-state reset check, `signoff
 run --only lock,design,bench,coverage,mutants` on the top and `--only
 lock,design,bench,coverage` on the slice, the slice flow through global and
-detailed placement with its stage checks, our floorplan and scan check, and
-`signoff run --early` on the placed slice and on the top's netlist.
+detailed placement with its stage checks, our floorplan and scan check,
+`signoff run --early` on the placed slice and on the top's netlist, and the
+formal checks of surviving mutants (`make formal`).
 
 `make signoff` builds both levels of both revisions to GDS, runs the
 sign-off command on each slice and then its top, and our own checks: the
