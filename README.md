@@ -143,7 +143,9 @@ Open items:
   `flow/scripts/after_clock_tree.tcl` and `routed_eco.tcl`, the band edge in
   `flow/vrs_slice/abstract.tcl` and `flow/final/band_registers.tcl`, and the
   routed extraction in `flow/scripts/vt_swap.tcl` and
-  `flow/vrs_top/clock_repeaters.tcl`.
+  `flow/vrs_top/clock_repeaters.tcl`. The formal miters in `tests/formal`
+  also repeat the port lists of the modules that they compare, once for
+  each copy.
 - Hand-off: `make handoff` built all 28 views of the base revision (slice
   run 7, top run I) and of the final revision (the final slice of sign-off
   run 4, the final top of sign-off run 4), and `make handoff-check` passes
