@@ -604,7 +604,9 @@ list state them:
   the plan counts 965. The script stays as it is, since the frozen outline
   rests on it, and the 965 wires take 40.6% of the counted tracks instead of
   40% (plan, Spine). Both revisions' tops routed with no overflow.
-- ``make signoff`` has not run from a clean checkout in one go.
+- ``make signoff`` has not yet finished from a clean checkout. The run of
+  release candidate bfa7ca5 is under way and is carried from one session to
+  the next (run record "Release runs", Clean-checkout run).
 - Both levels of the final revision pass sign-off, each in a run of its
   own (slice and top sign-off runs 5), but not from one clean-checkout
   ``make signoff``. The slice's margins are thin: 0.79% VSS drop against

@@ -25,7 +25,8 @@ commit 092ad64, whose slice stages this commit keeps, and from its
 sign-off runs 4 and 5 (`runs/final_slice.rst`). The final top comes from the
 flow of commit 9e0394e, which this commit's flow equals, and from its
 sign-off runs 4 and 5 and own checks (`runs/final_top.rst`). The release runs
-are in `runs/release.rst`.
+are in `runs/release.rst`, and so is the clean-checkout `make signoff` of
+release candidate bfa7ca5, which is under way.
 
 - **Base revision: both levels pass sign-off, each in a run of its own, and
   every own check passes on them.** Slice sign-off run 8 gives SIGNOFF PASS,
@@ -76,7 +77,7 @@ are in `runs/release.rst`.
 | Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | slice 30 of 30 and 18 of 20 (survivor 96 proved equivalent by `make wave-dispatch`; survivor 99 open, its proof undecided); top 30 of 30 and 19 of 20 (survivor 93, proved equivalent by `make fill-bypass`) | base: mutant runs of the bench of 0e1d424; final: slice and top sign-off runs 5 |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off runs |
 
-The four-state reset check (`make xcheck`) passed on the RTL of 0864390. The CI steps of `make ci` passed 9 of 9 on a fresh clone of commit ea33c98 with an empty home folder, in 13.2 minutes; the commits after it change only the README and the documents. `make xcheck REV=final` passes on the final RTL.
+The four-state reset check (`make xcheck`) passed on the RTL of 0864390. The CI steps of `make ci` passed 9 of 9 on a fresh clone of commit ea33c98 with an empty home folder, in 13.2 minutes. Since then CI has gained a tenth step, `make formal`, which passed on a fresh clone of 509f134 with an empty home folder in 7.1 minutes; the whole of `make ci` has not been run on this machine since ea33c98, because the clean-checkout run held the cores. `make xcheck REV=final` passes on the final RTL.
 
 Open items:
 
@@ -95,11 +96,15 @@ Open items:
   estimates of the trunk, so the routed trunk differs by up to 112 ps from
   the estimate (slice 3). The finish corrects an early slice by threshold
   swaps only, which can slow a pin but never speed it up.
-- `make signoff` has not run from a clean checkout in one go, so neither
-  revision is signed off as the specification defines it. On this machine
-  the base revision alone takes about 7.5 hours (slice 3, top 3, the
-  sign-off runs 1.5), and both revisions about twice that, which is more
-  than one working session here.
+- `make signoff` has not yet finished from a clean checkout, so neither
+  revision is signed off as the specification defines it. It runs the
+  steps of both revisions side by side where they do not depend on each
+  other, about 11 hours on this machine, which is more than one working
+  session here. The run of release candidate bfa7ca5 is carried from one
+  session to the next in one clone, whose content stamps reuse every stage
+  that finished. So far its base slice gives SIGNOFF PASS with the same
+  figures as slice sign-off run 8, and the base top's stages repeat the
+  per-level build's logs line for line (`runs/release.rst`).
 - Thin margins of the final slice (sign-off runs 4 and 5): VSS drop 5.53 mV
   against 5.6 mV, clock pin slew 58.6 ps against 60 ps, hold +1.2 ps at FF.
   The VSS figure sits in the row below the halo of tag banks 2 and 3, whose
