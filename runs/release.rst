@@ -149,7 +149,7 @@ their ``src`` attributes, which hold the path from the build folder to the
 RTL, and the clone lies in another folder. Their databases therefore differ
 by a few bytes, and no stamp after synthesis equals the per-level build's.
 The stages themselves repeat: every log of the base slice, from synthesis to
-the finish report, and of the base top, from synthesis to the detailed route,
+the finish report, and of the base top, from synthesis to the routed ECO,
 prints the same lines as the per-level build's, apart from run times, memory
 and database checksums. The base slice's sign-off report gives the same 86
 figures as sign-off run 8, apart from the RTL simulation time.
