@@ -1232,8 +1232,8 @@ in 38 to 39 s each. ``make wave-dispatch-bad`` inverts the enable, and the
 miter fails at step 6. It also adds ``disp_credit``, which the batcher
 reads, to the slice's selection, which then fails.
 
-Group break of the compactor (undecided)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Group break of the compactor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Mutant 99 of the final slice drops the accept enable of the compactor's
 ``group_break`` register alone, and ``last_instance`` keeps its enable. With
@@ -1244,15 +1244,23 @@ After a core reset whose input register still holds a beat with survivors,
 the mutant clears ``group_break``, and the first pushed beat may lose its
 group start. That beat enters an empty window at its head, where the
 assembler never reads the start bit, and no epoch steps. We therefore expect
-no difference at the slice's ports, but this is an argument and not a proof.
+no difference at the slice's ports.
 A copy that also updates ``last_instance`` in every cycle does differ, and
 the final bench's case of a group end in a busy slice catches it.
 
-``make compactor-group`` holds a slice-level miter of this relation. It
-assumes that both copies start equal in reset, that ``scan_en`` is 0, and
-that the register file macros return equal data while their pins, asserted
-equal, match. A copy with ``push_valid`` held at 1 fails at step 2
-(``make compactor-group-bad``). The proof itself is undecided: the base case
-passes, and the induction step ran for 28 minutes on smtbmc with z3 and 21
-minutes on abc pdr (7 of 24 properties proved) without an answer. The goal
-is not part of ``make formal``, and mutant 99 stays an open survivor.
+``make compactor-group`` proves this at the slice's ports. Its miter holds
+``vrs_slice`` beside a copy whose compactor is mutant 99, on the RTL of both
+revisions. It assumes that both copies start equal in reset, that
+``scan_en`` is 0, and that the register file macros, whose stand-ins have
+free read data, return equal data while their pins, asserted equal, match.
+It asserts that every output matches in every cycle, that every register
+other than ``group_break``, ``push_new_group`` and the window entries'
+start bits is equal in every cycle, and the relation above for those three.
+smtbmc with z3 proves it by induction of depth 1 in 170 s (base) and 225 s
+(final), the two side by side on one thread each. The first form of the
+miter stated the register equality only after the first cycle, and its
+induction step ran for 28 minutes on z3 and 21 on abc pdr without an answer;
+stated in every cycle (where the first cycle's assumption makes it hold),
+the equalities reach the solver as plain facts. A copy with ``push_valid``
+held at 1 fails at step 2 (``make compactor-group-bad``). The goal is part
+of ``make formal``, and mutant 99 is proved equivalent.

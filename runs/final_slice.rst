@@ -132,7 +132,9 @@ a beat waits it writes early the value that the accept would write. The one
 reachable difference, a beat left at the slice input across a core reset,
 reaches an empty window, where the assembler does not read the group start.
 We found no traffic that the mutant changes at the ports, so we take it as
-equivalent. The final bench still gains a directed case, "group end in a
+equivalent. (A later formal check, ``make compactor-group``, proves it
+equivalent at the slice's ports on both revisions; doc/plan.rst, Formal
+checks.) The final bench still gains a directed case, "group end in a
 busy slice" in ``test=culled``: on each stream alone, a group of instance 1
 with one or two indices left over, then a beat of instance 2 that waits at
 the compactor, with and without an instance 2 beat with no survivor ahead of

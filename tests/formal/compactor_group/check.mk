@@ -4,15 +4,19 @@
 # with that copy, on the RTL of both revisions. The register list that the
 # miter includes is taken from the slice by Yosys here. The -bad goal holds
 # the copy's push_valid at 1, and the miter must fail on it.
-# The proof is undecided: its induction step ran for 28 minutes on smtbmc z3
-# and 21 minutes on abc pdr without an answer. The goal is therefore not in
-# FORMAL_CHECKS.
+# The miter states the equality of the other registers in every cycle, so
+# that the induction step on smtbmc z3 ends in about four minutes a revision
+# (with the equality stated only after the first cycle it ran 28 minutes on
+# z3 and 21 on abc pdr without an answer). The two revisions run side by side,
+# and a proof that passes no verdict within the options' timeout fails.
 COMPACTOR_GROUP := tests/formal/compactor_group
 COMPACTOR_GROUP_BUILD := $(FORMAL_BUILD)/compactor_group
 COMPACTOR_GROUP_RTL := vrs_pkg.sv vrs_sync.sv vrs_clock_gate.sv vrs_tag_ram.sv vrs_index_ram.sv vrs_prim_ram.sv \
   vrs_slice_input.sv vrs_compactor.sv vrs_steer.sv vrs_tag_bank.sv vrs_alloc.sv vrs_assembler.sv vrs_prim_queue.sv \
   vrs_wave_batcher.sv vrs_slice.sv
 COMPACTOR_GROUP_OWN := icg_cell.sv fakeregfile_64x64.sv fakeregfile_128x64.sv compactor_group_miter.sv compactor_group.sby
+
+FORMAL_CHECKS += compactor-group
 
 .PHONY: compactor-group compactor-group-bad
 
@@ -53,8 +57,9 @@ compactor-group: final-sources
 	$(call compactor_group_copy,base,rtl)
 	$(call compactor_group_copy,final,$(FINAL_DIR)/rtl)
 	for revision in base final; do
-	  (cd $(COMPACTOR_GROUP_BUILD)/$$revision && sby -f -j 2 compactor_group.sby proof > sby.log 2>&1) || true
+	  (cd $(COMPACTOR_GROUP_BUILD)/$$revision && sby -f -j 1 compactor_group.sby proof > sby.log 2>&1) &
 	done
+	wait
 	$(call compactor_group_status,base,PASS,proof)
 	$(call compactor_group_status,final,PASS,proof)
 

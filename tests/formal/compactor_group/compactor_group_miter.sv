@@ -232,10 +232,16 @@ module compactor_group_miter
   // assembler never reads it. group_break differs while a dropped beat of
   // a new instance waits at a full window, and after a reset until the
   // first pushed beat, whose group start then differs in that empty window.
+  // The other registers are equal in every cycle, the first included, where
+  // this holds by the assumption above. Stated without a condition, the
+  // equalities reach the solver as plain facts of the induction step, which
+  // then ends in minutes; under the first-cycle condition it gave no answer.
+  always_comb begin
+    assert (registers_equal);
+  end
+
   always_comb begin
     if (!initial_cycle) begin
-      assert (registers_equal);
-
       assert (reference_break == mutant_break
            || (!reference_break && mutant_break && head_valid && head_drop && head_new_instance)
            || (reference_break && !mutant_break && !push_valid && fresh));

@@ -74,7 +74,7 @@ release candidate bfa7ca5, which is under way.
 | Top clock insertion at SS | planned about 740 ps | 748.1 ps target after the tree; 697 ps mean at the port registers after routing | 754.8 ps target after the tree; 711.9 ps mean at the port registers after routing | top run I; final top sign-off run 5 |
 | Scan shift | every chain | 4 slice chains and 36 top chains | 4 slice chains and 36 top chains | `make scan-slice scan-top` |
 | Global route overflow, DRC | 0 | slice 0 and 0; top 0 and 0 | slice 0 and 0; top overflow 0, DRC deck 0, router markers 0 (one moved in the finish) | flow runs, sign-off |
-| Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | slice 30 of 30 and 18 of 20 (survivor 96 proved equivalent by `make wave-dispatch`; survivor 99 open, its proof undecided); top 30 of 30 and 19 of 20 (survivor 93, proved equivalent by `make fill-bypass`) | base: mutant runs of the bench of 0e1d424; final: slice and top sign-off runs 5 |
+| Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | slice 30 of 30 and 18 of 20 (survivor 96 proved equivalent by `make wave-dispatch`; survivor 99 proved equivalent by `make compactor-group`); top 30 of 30 and 19 of 20 (survivor 93, proved equivalent by `make fill-bypass`) | base: mutant runs of the bench of 0e1d424; final: slice and top sign-off runs 5 |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off runs |
 
 The four-state reset check (`make xcheck`) passed on the RTL of 0864390. The CI steps of `make ci` passed 9 of 9 on a fresh clone of commit ea33c98 with an empty home folder, in 13.2 minutes. Since then CI has gained a tenth step, `make formal`, which passed on a fresh clone of 509f134 with an empty home folder in 7.1 minutes; the whole of `make ci` has not been run on this machine since ea33c98, because the clean-checkout run held the cores. `make xcheck REV=final` passes on the final RTL.
@@ -129,9 +129,11 @@ Open items:
   99 (the compactor's `group_break` enable, final revision) survive. `make
   wave-dispatch` proves 96 equivalent at the slice's ports under the
   Interface specification's rule that a field travelling with a valid is
-  defined only while the valid is 1. For 99 we expect no difference at the
-  ports, but `make compactor-group` is undecided (induction without an
-  answer after 28 minutes on z3 and 21 on abc pdr), so 99 stays open
+  defined only while the valid is 1. `make compactor-group` proves 99
+  equivalent at the slice's ports, every output in every cycle, on the RTL
+  of both revisions (k-induction on smtbmc z3: base 170 s and final 225 s,
+  side by side, on the RTL of release candidate bfa7ca5, which later commits
+  do not change); a copy with `push_valid` held at 1 fails it
   (doc/plan.rst, Formal checks). Mutant 93 of the final top (the newer fill bypass register's
   tag compare forced false) survives too. `make fill-bypass` proves it
   equivalent: a lookup can only meet its own vertex in that register if it
