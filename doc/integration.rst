@@ -15,16 +15,18 @@ Both revisions show the chip the same outline, pins, pin order, power grid
 and M6 reservation, so the chip floorplan does not change when the final
 revision replaces the base revision.
 
-The state of the base revision:
+Release 1.0 (commit bfa7ca5) is signed off in both revisions: one ``make
+signoff`` from a clean checkout gave SIGNOFF PASS for the slice and the top
+of the base and the final revision and passed the reset check, the scan
+shift of every chain, flat timing across the hierarchy and the level checks
+of both (run record "Release runs", Clean-checkout run). The views below
+were built from that run's databases by ``make handoff`` and ``make handoff
+REV=final``.
 
-- The slice is signed off. Slice sign-off run 8 on slice run 7 gives
-  SIGNOFF PASS, with setup +24.3 ps at SS and hold +2.8 ps at FF (estimates,
-  since the register files have a typical-only timing view).
-- The top is routed to GDS (run I). Top sign-off run 5 on it passed every
-  check, with setup +12.3 ps at SS and hold +12.9 ps at FF (estimates, since
-  the slices are timed by their models), and failed only on two pending rows
-  that no longer had a miss. Flat timing of the hierarchy still misses (see
-  Known limits).
+- Base: setup +24.3 ps (slice) and +12.3 ps (top) at SS, hold +2.8 ps and
+  +12.9 ps at FF; flat timing +12.3 ps setup at SS and +2.8 ps hold at FF.
+- Final: setup +11.3 ps (slice) and +15.0 ps (top) at SS, hold +1.2 ps and
+  +6.1 ps at FF; flat timing +14.0 ps setup at SS and +1.4 ps hold at FF.
 
 Outline and layers
 ==================
@@ -588,31 +590,23 @@ top, by the top's testbench, and its sign-off takes its power from
 Known limits
 ============
 
-The open items of the base revision, as the README and the sign-off pending
-list state them:
+The open items of release 1.0, as the README states them:
 
-- The top has not been signed off by one ``make signoff`` from a clean
-  checkout, which the specification requires. Top sign-off run 5 on run I
-  passed every check in a run of its own.
-- Flat timing of run I (``make flat-timing``) passes in both modes. The
-  ``disp_ready`` inputs have 12.3 ps of margin inside their 600 ps budget at
-  SS, and the top's registers on the ports of slices 6 and 7 run 61.0 and
-  59.5 ps ahead of the slices' own port registers, against a bound of
-  62.5 ps.
-- The top's ECO routes every signal net again and peaked at 47.7 GB in run I.
+- Flat timing of the hierarchy passes in both modes with thin margins: in
+  the base, the ``disp_ready`` inputs have 12.3 ps of margin inside their
+  600 ps budget at SS, and the top's registers on the ports of slices 6 and
+  7 run 61.0 and 59.5 ps ahead of the slices' own port registers, against a
+  bound of 62.5 ps; in the final revision, slice 0's boundary skew at FF is
+  56.5 ps.
+- The final slice's margins are thin: 0.79% VSS drop against 0.8%, clock
+  pin slew 58.6 ps against 60 ps and hold +1.2 ps at FF. The final top's
+  finish moved one scan enable via away from a VSS via stack of the spine
+  grid and slowed slice 3's two clock buffers, after which routing and flat
+  timing pass.
+- The top's ECO routes every signal net again and peaked at 47.7 GB.
 - ``flow/vrs_top/outline.tcl`` sizes the spine for 949 crossing wires, and
   the plan counts 965. The script stays as it is, since the frozen outline
   rests on it, and the 965 wires take 40.6% of the counted tracks instead of
   40% (plan, Spine). Both revisions' tops routed with no overflow.
-- ``make signoff`` has not yet finished from a clean checkout. The run of
-  release candidate bfa7ca5 is under way and is carried from one session to
-  the next (run record "Release runs", Clean-checkout run).
-- Both levels of the final revision pass sign-off, each in a run of its
-  own (slice and top sign-off runs 5), but not from one clean-checkout
-  ``make signoff``. The slice's margins are thin: 0.79% VSS drop against
-  0.8%, clock pin slew 58.6 ps against 60 ps and hold +1.2 ps at FF. The
-  top's finish moved one scan enable via away from a VSS via stack of the
-  spine grid and slowed slice 3's two clock buffers, after which routing
-  and flat timing pass.
 - No chip-level connection to the top's abstract, and no chip-level timing
   with the top's models, has been tried.

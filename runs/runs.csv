@@ -34,4 +34,7 @@ top_final_2,vrs_top,final,"6_final, ECO with a clock repeater; sign-off run 2 (F
 top_final_3,vrs_top,final,"6_final with slew swaps in the finish; sign-off run 3 (SIGNOFF OPEN: routing 1 M3 spacing marker pending)",15.0,0,6.1,not recorded,0,1,5099.6,19.8,final_top.rst
 top_final_4,vrs_top,final,"6_final with slice clock swaps and the supply via repair in the finish; sign-off run 4 (SIGNOFF PASS)",15.0,0,6.1,not recorded,0,0,5099.6,19.8,final_top.rst
 top_final_5,vrs_top,final,"6_final of run 4 with the bench that places instance pairs one bit apart; sign-off run 5 (SIGNOFF PASS), final slice run 5 (SIGNOFF PASS)",15.0,0,6.1,not recorded,0,0,5099.6,19.8,final_top.rst
-clean_run_slice_base,vrs_slice,base,"6_final of the clean-checkout make signoff of bfa7ca5; sign-off SIGNOFF PASS",24.3,0,2.8,not recorded,0,0,4464.4,not recorded,release.rst
+clean_run_slice_base,vrs_slice,base,"6_final of the clean-checkout make signoff of bfa7ca5 (release 1.0); sign-off SIGNOFF PASS",24.3,0,2.8,not recorded,0,0,4464.4,48.2,release.rst
+clean_run_top_base,vrs_top,base,"6_final of the clean-checkout make signoff of bfa7ca5 (release 1.0); sign-off SIGNOFF PASS",12.3,0,12.9,not recorded,0,0,5153.4,20.0,release.rst
+clean_run_slice_final,vrs_slice,final,"6_final of the clean-checkout make signoff of bfa7ca5 (release 1.0); sign-off SIGNOFF PASS",11.3,0,1.2,not recorded,0,0,4633.5,50.0,release.rst
+clean_run_top_final,vrs_top,final,"6_final of the clean-checkout make signoff of bfa7ca5 (release 1.0); sign-off SIGNOFF PASS",15.0,0,6.1,not recorded,0,0,5099.6,19.8,release.rst

@@ -18,37 +18,34 @@ slices 0 and 1 and slices 2 and 3.
 
 ## Status
 
-Base revision figures come from the databases built by the flow of commit
-7169ff0 (top run I, on slice run 7 of commit 01b4648) and from the sign-off
-runs on them (`runs/closure_base.rst`). The final slice comes from the flow of
-commit 092ad64, whose slice stages this commit keeps, and from its
-sign-off runs 4 and 5 (`runs/final_slice.rst`). The final top comes from the
-flow of commit 9e0394e, which this commit's flow equals, and from its
-sign-off runs 4 and 5 and own checks (`runs/final_top.rst`). The release runs
-are in `runs/release.rst`, and so is the clean-checkout `make signoff` of
-release candidate bfa7ca5, which is under way.
+**Release 1.0 is commit bfa7ca5.** One `make signoff` from a clean checkout
+of it, in a clone of its own with an empty build folder, gave SIGNOFF PASS at
+all four levels (base slice, base top, final slice, final top) and passed
+every own check of both revisions, with the summary line `signoff: 0 of 14
+steps failed` (2026-12-26, carried across two working sessions in one clone,
+`runs/release.rst`, Clean-checkout run). `signoff run --release` then passed
+on all four configurations on that run's databases, and `make handoff` and
+`make handoff-check` passed on them for both revisions. The figures below
+come from that run; each of its sign-off figures equals the per-level
+sign-off run's (base: slice run 8, top run 6 on run I; final: slice and top
+sign-off runs 5), apart from the RTL simulation time. Commits after bfa7ca5
+change only records, documents and the formal checks of `make formal`, none
+of them an input of a flow stage or of a sign-off run.
 
-- **Base revision: both levels pass sign-off, each in a run of its own, and
-  every own check passes on them.** Slice sign-off run 8 gives SIGNOFF PASS,
-  and top sign-off run 6 on run I gives SIGNOFF PASS with `--record` (29
-  checks). Flat timing of the hierarchy passes in both modes (setup +12.3 ps
-  at SS, hold +2.8 ps at FF in func). It is not signed off as the
-  specification defines it, because one `make signoff` from a clean checkout
-  has not run.
-- **Final revision: both levels pass sign-off, each in a run of its own,
-  and every own check passes on them.** The final slice, built in the
-  base's frozen floorplan with its in-flight registers kept out of the
-  M6-free band and its last setup misses closed by threshold swaps on the
-  routed database, gives SIGNOFF PASS in sign-off run 5 (29 checks, the
-  frozen pins, pin order and outline among them). The final top gives
-  SIGNOFF PASS in sign-off run 5 (30 checks, the frozen pins, pin order,
-  outline and slice places among them), after its finish moved the one via
-  that the detailed route left too close to a VSS via stack and slowed the
-  two clock buffers that brought slice 3's clock early. Flat timing passes
-  in both modes, with every slice's boundary skew within 62.5 ps. Its scan
-  shift, reset check, level checks and hand-off views pass. Like the base,
-  it is not signed off as the specification defines it, because one `make
-  signoff` from a clean checkout has not run.
+- **Base revision: signed off.** SIGNOFF PASS for the slice (29 checks) and
+  the top (30 checks) in the clean run. Flat timing of the hierarchy passes
+  in both modes (setup +12.3 ps at SS, hold +2.8 ps at FF in func), and the
+  reset check, the scan shift of every chain and the level checks pass.
+- **Final revision: signed off.** The final slice, built in the base's
+  frozen floorplan with its in-flight registers kept out of the M6-free band
+  and its last setup misses closed by threshold swaps on the routed
+  database, gives SIGNOFF PASS (30 checks, the frozen pins, pin order and
+  outline among them). The final top gives SIGNOFF PASS (31 checks, the
+  frozen pins, pin order, outline and slice places among them), after its
+  finish moved the one via that the detailed route left too close to a VSS
+  via stack and slowed the two clock buffers that brought slice 3's clock
+  early. Flat timing passes in both modes, with every slice's boundary skew
+  within 62.5 ps, and its scan shift, reset check and level checks pass.
 - **RTL.** One change since the freeze at e4126c5, with its report lines in
   commit 0864390: the dispatch clusters hold a stalled port through the
   registers' data input instead of the clock gate enable. The final revision
@@ -56,12 +53,12 @@ release candidate bfa7ca5, which is under way.
 
 | Target (specification) | Limit | Base | Final | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1,250 ps | slice +24.3 ps; top +12.3 ps (`disp_ready[3]`); flat +12.3 ps in func, +826.7 ps in shift | slice +11.3 ps; top +15.0 ps (`disp_ready[3]`); flat +14.0 ps in func, +880.1 ps in shift | base: slice sign-off run 8, top sign-off run 6, `make flat-timing`; final: slice and top sign-off runs 5, `make flat-timing REV=final` on top run 4 |
-| Hold at FF | 10 ps uncertainty | slice +2.8 ps; top +12.9 ps; flat +2.8 ps in both modes | slice +1.2 ps; top +6.1 ps; flat +1.4 ps in both modes | same |
-| Fabric clock | 2,500 ps | met | met | top sign-off runs 6 and 5 |
+| Core clock, setup at SS 0.63 V 100 C | 1,250 ps | slice +24.3 ps; top +12.3 ps (`disp_ready[3]`); flat +12.3 ps in func, +826.7 ps in shift | slice +11.3 ps; top +15.0 ps (`disp_ready[3]`); flat +14.0 ps in func, +880.1 ps in shift | clean run of bfa7ca5: sign-off of each level, `make flat-timing` (equal to slice sign-off run 8, top run 6; final: sign-off runs 5) |
+| Hold at FF | 10 ps uncertainty | slice +2.8 ps; top +12.9 ps; flat +2.8 ps in both modes | slice +1.2 ps; top +6.1 ps; flat +1.4 ps in both modes | clean run of bfa7ca5, as above |
+| Fabric clock | 2,500 ps | met | met | clean run of bfa7ca5, top sign-off |
 | Lookups per 1,000 cycles | at least 8,000 | 8,000 | 8,000 | bench `test=workload` in each revision's sign-off |
 | Hit latency | at most 14 cycles | 14 | 14 | bench `test=latency` |
-| Slice utilization | 50% base, about 54% final, routed | 48.2% | 50.0% | `make levels-check` (final: slice of run 4's database, with the base top) |
+| Slice utilization | 50% base, about 54% final, routed | 48.2% | 50.0% | `make levels-check` in the clean run of bfa7ca5 |
 | Die area (frozen outline) | slice 11,625 um2, top 125,700 um2 | slice 11,367 um2 (134.08 x 84.78 um); top 123,023 um2 (562.5 x 218.7 um) | slice 11,367 um2, frozen outline, pins and pin order unchanged | sign-off goals and frozen check |
 | Top channels | at most 10 um | 5.98 to 6.03 um between slices, 4.05 to 4.12 um to the die edge | same | `make levels-check` |
 | SLVT share | at most 25% of cells | slice 12.2%, top 4.8%, chip 11.3% | slice 18.5%, top 4.6%, chip 16.9% | `make levels-check` |
@@ -77,15 +74,27 @@ release candidate bfa7ca5, which is under way.
 | Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | slice 30 of 30 and 18 of 20 (survivor 96 proved equivalent by `make wave-dispatch`; survivor 99 proved equivalent by `make compactor-group`); top 30 of 30 and 19 of 20 (survivor 93, proved equivalent by `make fill-bypass`) | base: mutant runs of the bench of 0e1d424; final: slice and top sign-off runs 5 |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off runs |
 
-The four-state reset check (`make xcheck`) passed on the RTL of 0864390. The CI steps of `make ci` passed 9 of 9 on a fresh clone of commit ea33c98 with an empty home folder, in 13.2 minutes. Since then CI has gained a tenth step, `make formal`, which passed on a fresh clone of 509f134 with an empty home folder in 7.1 minutes; the whole of `make ci` has not been run on this machine since ea33c98, because the clean-checkout run held the cores. `make xcheck REV=final` passes on the final RTL.
+The clean run's sign-off reports repeat every figure of the rows whose source names a per-level run, apart from the RTL simulation time (`runs/release.rst`, Figures against the per-level runs). The four-state reset check (`make xcheck`) passed on the RTL of both revisions in the clean run. The CI steps of `make ci` passed 9 of 9 on a fresh clone of commit ea33c98 with an empty home folder, in 13.2 minutes. Since then CI has gained a tenth step, `make formal`, which passed on a fresh clone of 509f134 with an empty home folder in 7.1 minutes; the whole of `make ci` has not been run on this machine since ea33c98, because the clean-checkout run held the cores.
+
+Surviving mutants. Mutants 96 (the slice's `disp_last` loaded while `disp_valid` is low) and
+99 (the compactor's `group_break` enable, final revision) survive. `make
+wave-dispatch` proves 96 equivalent at the slice's ports under the
+Interface specification's rule that a field travelling with a valid is
+defined only while the valid is 1. `make compactor-group` proves 99
+equivalent at the slice's ports, every output in every cycle, on the RTL
+of both revisions (k-induction on smtbmc z3: base 170 s and final 225 s,
+side by side, on the RTL of release candidate bfa7ca5, which later commits
+do not change); a copy with `push_valid` held at 1 fails it
+(doc/plan.rst, Formal checks). Mutant 93 of the final top (the newer fill bypass register's
+tag compare forced false) survives too. `make fill-bypass` proves it
+equivalent: a lookup can only meet its own vertex in that register if it
+was a follower of the first lookup, which is never picked (doc/plan.rst,
+Formal checks). Mutant 23 of the final top survived runs 3 and
+4 and is caught since the bench's instance pairs one bit apart.
 
 Open items:
 
-- The pending list is empty. `signoff run --release` gives SIGNOFF PASS on
-  all four configurations (base and final slice, base and final top), each
-  on the database that its sign-off record names (`runs/release.rst`).
-  Release 1.0 is not declared, because no clean-checkout `make signoff` has
-  run.
+- The pending list is empty, and no item is waived or skipped.
 - The final top's finish mends what its ECO left: a via of the scan enable
   net that the detailed route put too close to a VSS via stack moves along
   its pin (`flow/vrs_top/route_repair.tcl`), and slice 3's clock buffers
@@ -96,16 +105,14 @@ Open items:
   estimates of the trunk, so the routed trunk differs by up to 112 ps from
   the estimate (slice 3). The finish corrects an early slice by threshold
   swaps only, which can slow a pin but never speed it up.
-- `make signoff` has not yet finished from a clean checkout, so neither
-  revision is signed off as the specification defines it. It runs the
-  steps of both revisions side by side where they do not depend on each
-  other, about 11 hours on this machine, which is more than one working
-  session here. The run of release candidate bfa7ca5 is carried from one
-  session to the next in one clone, whose content stamps reuse every stage
-  that finished. So far its base slice gives SIGNOFF PASS with the same
-  figures as slice sign-off run 8, and the base top's stages repeat the
-  per-level build's logs line for line (`runs/release.rst`).
-- Thin margins of the final slice (sign-off runs 4 and 5): VSS drop 5.53 mV
+- `make signoff` takes its memory lock stage by stage, and `flock` gives a
+  waiting exclusive lock no precedence over new shared holders. In the clean
+  run the final slice's route came between the base top's route and its ECO,
+  and the final top's ECO waited 60 minutes behind the base top's sign-off.
+  Memory stayed inside the machine; only the order moved, which delayed the
+  base top's sign-off by about an hour (`runs/release.rst`, Weaknesses
+  found).
+- Thin margins of the final slice (clean run, as in sign-off runs 4 and 5): VSS drop 5.53 mV
   against 5.6 mV, clock pin slew 58.6 ps against 60 ps, hold +1.2 ps at FF.
   The VSS figure sits in the row below the halo of tag banks 2 and 3, whose
   VSS rail has no via to the straps for about 22 um and where the clock tree
@@ -125,21 +132,6 @@ Open items:
 - Top hold buffers: 9,217 after the tree and 314 in the ECO (run H: 8,296
   and 1,577). Slice outputs launch about 20 ps ahead of the top's registers
   at FF although the two are balanced at SS.
-- Mutants 96 (the slice's `disp_last` loaded while `disp_valid` is low) and
-  99 (the compactor's `group_break` enable, final revision) survive. `make
-  wave-dispatch` proves 96 equivalent at the slice's ports under the
-  Interface specification's rule that a field travelling with a valid is
-  defined only while the valid is 1. `make compactor-group` proves 99
-  equivalent at the slice's ports, every output in every cycle, on the RTL
-  of both revisions (k-induction on smtbmc z3: base 170 s and final 225 s,
-  side by side, on the RTL of release candidate bfa7ca5, which later commits
-  do not change); a copy with `push_valid` held at 1 fails it
-  (doc/plan.rst, Formal checks). Mutant 93 of the final top (the newer fill bypass register's
-  tag compare forced false) survives too. `make fill-bypass` proves it
-  equivalent: a lookup can only meet its own vertex in that register if it
-  was a follower of the first lookup, which is never picked (doc/plan.rst,
-  Formal checks). Mutant 23 of the final top survived runs 3 and
-  4 and is caught since the bench's instance pairs one bit apart.
 - `flow/vrs_top/outline.tcl` sizes the spine for 949 crossing wires and the
   plan counts 965. The script stays, because the frozen outline rests on it.
   The 965 wires take 40.6% of the spine's counted tracks instead of 40%, and
@@ -153,11 +145,10 @@ Open items:
   `flow/vrs_top/clock_repeaters.tcl`. The formal miters in `tests/formal`
   also repeat the port lists of the modules that they compare, once for
   each copy.
-- Hand-off: `make handoff` built all 28 views of the base revision (slice
-  run 7, top run I) and of the final revision (the final slice of sign-off
-  run 4, the final top of sign-off run 4), and `make handoff-check` passes
-  on both; the pin tables of the two revisions are equal. No chip-level use
-  of the views has been tried.
+- Hand-off: `make handoff` and `make handoff REV=final` built all 28 views
+  of each revision from the clean run's databases, and `make handoff-check`
+  passes on both; the pin tables of the two revisions are equal. No
+  chip-level use of the views has been tried.
 
 ## Layout of the repository
 
