@@ -15,8 +15,8 @@ Clean-checkout run
 The release candidate is commit bfa7ca5: the signed-off flow of 4178358 with
 one change, the order in which ``make signoff`` runs its steps. Steps that do
 not depend on each other run side by side (``scripts/signoff_schedule.sh``).
-The top's detailed route, routed ECO and finish, which peaked at 37 to 48 GB,
-hold a lock file alone, and the slice's routing stages, the sign-off runs,
+The top's detailed route and routed ECO, which peaked at 37 to 48 GB, and its
+finish hold a lock file alone, and the slice's routing stages, the sign-off runs,
 ``scan-top`` and ``flat-timing`` share it. The change touches no input of any
 content stamp, so every stage keeps its stamp.
 
@@ -51,7 +51,7 @@ first.
    sign-off passed and the base top's flat timing waiting for the lock.
 3. 19:19 to 22:25, the second session: ``make signoff`` again in the same
    clone (second invocation, 3 h 6 min). Every flow stage whose stamp matched
-   was reused, the final top's ECO and finish were redone, and every
+   was reused, the final top's ECO was redone and its finish run, and every
    sign-off run and own check of both revisions ran again. It printed
    ``signoff: 0 of 14 steps failed`` and exited 0.
 
@@ -91,14 +91,15 @@ Stages
      - 50.8 min, 40.8 GB
      - 59.5 min, 38.8 GB
      - 6.6 min, 13.8 GB
-     - bfa7ca5: to the detailed route in the first; ECO (interrupted in the
-       first) and finish redone in the second
+     - bfa7ca5: to the detailed route in the first; the ECO, interrupted
+       in the first, redone in the second, and the finish run there
 
 The finish takes the fill, the GDS merge and the final report. The final
 top's fill step also runs its slice clock balance
-(``flow/vrs_top/finish_swaps.tcl``, 204 s) and peaked at 13.8 GB. The machine's whole
-use peaked at 46.1 GiB in the first invocation (the base top's ECO, at 16:11)
-and 37.8 GiB in the second (the final top's ECO).
+(``flow/vrs_top/finish_swaps.tcl``, 204 s) and peaked at 13.8 GB. GB here
+is the ORFS log's peak in KB divided by 10^6. The machine's whole use, from the
+memory samples, peaked at 46.1 GiB in the first invocation (the base top's
+ECO, at 16:11) and 37.8 GiB in the second (the final top's ECO).
 
 Steps of the second invocation
 ------------------------------
