@@ -56,23 +56,23 @@ of them an input of a flow stage or of a sign-off run.
 | Core clock, setup at SS 0.63 V 100 C | 1,250 ps | slice +24.3 ps; top +12.3 ps (`disp_ready[3]`); flat +12.3 ps in func, +826.7 ps in shift | slice +11.3 ps; top +15.0 ps (`disp_ready[3]`); flat +14.0 ps in func, +880.1 ps in shift | clean run of bfa7ca5: sign-off of each level, `make flat-timing` (equal to slice sign-off run 8, top run 6; final: sign-off runs 5) |
 | Hold at FF | 10 ps uncertainty | slice +2.8 ps; top +12.9 ps; flat +2.8 ps in both modes | slice +1.2 ps; top +6.1 ps; flat +1.4 ps in both modes | clean run of bfa7ca5, as above |
 | Fabric clock | 2,500 ps | met | met | clean run of bfa7ca5, top sign-off |
-| Lookups per 1,000 cycles | at least 8,000 | 8,000 | 8,000 | bench `test=workload` in each revision's sign-off |
-| Hit latency | at most 14 cycles | 14 | 14 | bench `test=latency` |
+| Lookups per 1,000 cycles | at least 8,000 | 8,000 | 8,000 | clean run of bfa7ca5 (as bench `test=workload` in each revision's sign-off) |
+| Hit latency | at most 14 cycles | 14 | 14 | clean run of bfa7ca5 (as bench `test=latency`) |
 | Slice utilization | 50% base, about 54% final, routed | 48.2% | 50.0% | `make levels-check` in the clean run of bfa7ca5 |
-| Die area (frozen outline) | slice 11,625 um2, top 125,700 um2 | slice 11,367 um2 (134.08 x 84.78 um); top 123,023 um2 (562.5 x 218.7 um) | slice 11,367 um2, frozen outline, pins and pin order unchanged | sign-off goals and frozen check |
-| Top channels | at most 10 um | 5.98 to 6.03 um between slices, 4.05 to 4.12 um to the die edge | same | `make levels-check` |
-| SLVT share | at most 25% of cells | slice 12.2%, top 4.8%, chip 11.3% | slice 18.5%, top 4.6%, chip 16.9% | `make levels-check` |
-| Slice cells | 25,000 planned, about 27,000 final | 29,691 synthesized, 31,899 placed | 31,559 synthesized (+6.3%), 32,755 routed | slice runs, sign-off |
-| Top cells, own logic | 14,000 planned | 34,558 placed, with 9,531 hold buffers | 34,039 placed, with 8,395 hold buffers after the tree and 843 in the ECO | top run I; final top sign-off run 5 |
-| Static IR drop | 0.8% slice, 1.2% top | slice 0.745% (5.2 mV); top 0.56% VDD, 0.52% VSS | slice 0.56% VDD (3.89 mV), 0.79% VSS (5.53 mV); top 0.54% VDD, 0.62% VSS | sign-off runs |
-| Power, workload | none given | slice 16.89 mW; block 143.8 mW (estimate, slices by their own runs) | slice 16.92 mW; block 143.9 mW (estimate) | sign-off runs |
-| Clock balance at port registers | 62.5 ps | top 26.7 ps at SS; slice 29.0 ps; across the slice boundary at most 61.0 ps | top 29.5 ps at SS; slice 44.8 ps; across the slice boundary at most 56.5 ps (slice 0 at FF; slice 3 48.0 ps at SS, 73.5 ps before the finish's clock swaps) | sign-off runs, `make flat-timing` |
-| Clock pin slew at TT | 60 ps | top 33.5 ps; slice under 60 ps | top 29.1 ps; slice 58.6 ps | sign-off runs |
-| Top clock insertion at SS | planned about 740 ps | 748.1 ps target after the tree; 697 ps mean at the port registers after routing | 754.8 ps target after the tree; 711.9 ps mean at the port registers after routing | top run I; final top sign-off run 5 |
-| Scan shift | every chain | 4 slice chains and 36 top chains | 4 slice chains and 36 top chains | `make scan-slice scan-top` |
-| Global route overflow, DRC | 0 | slice 0 and 0; top 0 and 0 | slice 0 and 0; top overflow 0, DRC deck 0, router markers 0 (one moved in the finish) | flow runs, sign-off |
-| Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | slice 30 of 30 and 18 of 20 (survivor 96 proved equivalent by `make wave-dispatch`; survivor 99 proved equivalent by `make compactor-group`); top 30 of 30 and 19 of 20 (survivor 93, proved equivalent by `make fill-bypass`) | base: mutant runs of the bench of 0e1d424; final: slice and top sign-off runs 5 |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off runs |
+| Die area (frozen outline) | slice 11,625 um2, top 125,700 um2 | slice 11,367 um2 (134.08 x 84.78 um); top 123,023 um2 (562.5 x 218.7 um) | slice 11,367 um2, frozen outline, pins and pin order unchanged | clean run of bfa7ca5 (as sign-off goals and frozen check) |
+| Top channels | at most 10 um | 5.98 to 6.03 um between slices, 4.05 to 4.12 um to the die edge | same | clean run of bfa7ca5 (as `make levels-check`) |
+| SLVT share | at most 25% of cells | slice 12.2%, top 4.8%, chip 11.3% | slice 18.5%, top 4.6%, chip 16.9% | clean run of bfa7ca5 (as `make levels-check`) |
+| Slice cells | 25,000 planned, about 27,000 final | 29,691 synthesized, 31,899 placed | 31,559 synthesized (+6.3%), 32,755 routed | clean run of bfa7ca5 (as slice runs, sign-off) |
+| Top cells, own logic | 14,000 planned | 34,558 placed, with 9,531 hold buffers | 34,039 placed, with 8,395 hold buffers after the tree and 843 in the ECO | clean run of bfa7ca5 (as top run I; final top sign-off run 5) |
+| Static IR drop | 0.8% slice, 1.2% top | slice 0.745% (5.2 mV); top 0.56% VDD, 0.52% VSS | slice 0.56% VDD (3.89 mV), 0.79% VSS (5.53 mV); top 0.54% VDD, 0.62% VSS | clean run of bfa7ca5 (as sign-off runs) |
+| Power, workload | none given | slice 16.89 mW; block 143.8 mW (estimate, slices by their own runs) | slice 16.92 mW; block 143.9 mW (estimate) | clean run of bfa7ca5 (as sign-off runs) |
+| Clock balance at port registers | 62.5 ps | top 26.7 ps at SS; slice 29.0 ps; across the slice boundary at most 61.0 ps | top 29.5 ps at SS; slice 44.8 ps; across the slice boundary at most 56.5 ps (slice 0 at FF; slice 3 48.0 ps at SS, 73.5 ps before the finish's clock swaps) | clean run of bfa7ca5 (as sign-off runs, `make flat-timing`) |
+| Clock pin slew at TT | 60 ps | top 33.5 ps; slice under 60 ps | top 29.1 ps; slice 58.6 ps | clean run of bfa7ca5 (as sign-off runs) |
+| Top clock insertion at SS | planned about 740 ps | 748.1 ps target after the tree; 697 ps mean at the port registers after routing | 754.8 ps target after the tree; 711.9 ps mean at the port registers after routing | clean run of bfa7ca5 (as top run I; final top sign-off run 5) |
+| Scan shift | every chain | 4 slice chains and 36 top chains | 4 slice chains and 36 top chains | clean run of bfa7ca5 (as `make scan-slice scan-top`) |
+| Global route overflow, DRC | 0 | slice 0 and 0; top 0 and 0 | slice 0 and 0; top overflow 0, DRC deck 0, router markers 0 (one moved in the finish) | clean run of bfa7ca5 (as flow runs, sign-off) |
+| Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | slice 30 of 30 and 18 of 20 (survivor 96 proved equivalent by `make wave-dispatch`; survivor 99 proved equivalent by `make compactor-group`); top 30 of 30 and 19 of 20 (survivor 93, proved equivalent by `make fill-bypass`) | clean run of bfa7ca5 (as base: mutant runs of the bench of 0e1d424; final: slice and top sign-off runs 5) |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | clean run of bfa7ca5 (as sign-off runs) |
 
 The clean run's sign-off reports repeat every figure of the rows whose source names a per-level run, apart from the RTL simulation time (`runs/release.rst`, Figures against the per-level runs). The four-state reset check (`make xcheck`) passed on the RTL of both revisions in the clean run. `.ci/run` passed on a fresh clone of commit 1ffd614 with an empty environment and home folder: `ci: 0 of 10 steps failed` in 14.8 minutes, `make formal` with its three proofs among the steps. Later commits change only records and documents.
 
