@@ -190,8 +190,11 @@ utilization, channels, Vt mix). The final revision (`REV=final`) is built in
 the base's floorplan. Steps that do not depend on each other run side by
 side (`scripts/signoff_schedule.sh`), and the top's detailed route, routed
 ECO and finish, which take up to 48 GB, hold a lock file alone while they
-run. Each step leaves its log and result in `build/signoff_steps`. The run
-takes about 11 hours on 15 cores. `make
+run. Each step leaves its log and result in `build/signoff_steps`. The
+clean run of bfa7ca5 ran 7.8 hours in its first session (11:19 to the stop
+at about 19:06, `make slice-final` and then `make signoff`) and 3.1 hours in
+its second, of which one hour redid the final top's ECO that the stop had
+cut short (`runs/release.rst`). `make
 handoff` builds the hand-off views of a revision and `make handoff-check`
 checks them (doc/integration.rst). Other targets: `make slice-place`, `make
 top-synth`, `make slice-views`, `make final-sources`, `make frozen-start`,
