@@ -81,13 +81,14 @@ bumps: $(TOP_RESULTS)/2_floorplan.odb
 	BUMP_ODB=$< BUMP_FILE=signoff/vrs_top.bumps.toml openroad -no_init -exit flow/vrs_top/bumps.tcl
 
 # CI
-# The test command of the README. Four groups run side by side, each step
+# The test command of the README. Five groups run side by side, each step
 # with its own log: the flow through the slice's placement and the early
-# sign-off of both levels, the lint, docs, reset check and the top's bench,
-# coverage and mutants, the slice's bench and coverage, and the formal checks. CI stops at
-# placement, so the top takes the placed slice's views. Every step runs, and
-# the summary counts those that failed.
-CI_GROUPS := slice-global-place,slice-check,early-slice,early-top lint,docs,xcheck,function-top function-slice formal
+# sign-off of both levels; the lint, docs, reset check and the order of the
+# memory lock; the top's bench, coverage and mutants; the slice's bench and
+# coverage; and the formal checks. CI stops at placement, so the top takes
+# the placed slice's views. Every step runs, and the summary counts those
+# that failed.
+CI_GROUPS := slice-global-place,slice-check,early-slice,early-top lint,docs,xcheck,lock-order function-top function-slice formal
 
 ci:
 	rm -rf $(CI_OUT)/logs

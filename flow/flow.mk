@@ -57,9 +57,44 @@ flow-always:
 # finish take up to 48 GB, so they hold the lock alone. The slice's take it
 # shared, as do the sign-off runs and the flat checks. The lock is on file
 # descriptor 9 of the recipe's shell, so it holds to the end of the recipe.
+# flock gives a waiting exclusive lock no precedence, so shared holders that
+# overlap one another could keep the top waiting for hours. Every recipe
+# therefore passes a turnstile first (descriptor 8): it takes the turnstile,
+# waits for the lock in its own mode and only then lets the turnstile go, so
+# the lock is granted in the order of asking. No recipe that holds the lock
+# asks for it again, which this order would deadlock. `make lock-order`
+# tests the order.
 FLOW_MEMORY_LOCK ?=
-memory_lock = $(if $(FLOW_MEMORY_LOCK),exec 9>>$(FLOW_MEMORY_LOCK) && flock --$(1) 9 &&)
+memory_lock = $(if $(FLOW_MEMORY_LOCK),exec 8>>$(FLOW_MEMORY_LOCK).turnstile 9>>$(FLOW_MEMORY_LOCK) \
+  && flock --exclusive 8 && flock --$(1) 9 && flock --unlock 8 &&)
 level_lock = $(call memory_lock,$(if $(filter vrs_top,$(1)),exclusive,shared))
+
+# LOCK ORDER
+# A shared holder, then a request for the lock alone, then a second shared
+# request: the lock must go to them in that order. The -bad goal runs the same
+# with the lock taken without the turnstile, and the order check must fail.
+memory_lock_direct = $(if $(FLOW_MEMORY_LOCK),exec 9>>$(FLOW_MEMORY_LOCK) && flock --$(1) 9 &&)
+define lock_order_run
+	rm -rf $(BUILD)/lock_order && mkdir -p $(BUILD)/lock_order
+	order=$(BUILD)/lock_order/order
+	( $(call $(1),shared) echo shared_1 >> $$order && sleep 6 ) &
+	sleep 2
+	( $(call $(1),exclusive) echo exclusive >> $$order && sleep 1 ) &
+	sleep 2
+	( $(call $(1),shared) echo shared_2 >> $$order ) &
+	wait
+	echo "lock order: $$(tr '\n' ' ' < $$order)"
+	test "$$(tr '\n' ' ' < $$order)" = "shared_1 exclusive shared_2 "
+endef
+
+.PHONY: lock-order lock-order-bad
+lock-order lock-order-bad: FLOW_MEMORY_LOCK = $(BUILD)/lock_order/memory.lock
+
+lock-order:
+	$(call lock_order_run,memory_lock)
+
+lock-order-bad:
+	! { $(call lock_order_run,memory_lock_direct) ; }
 
 # SLICE
 SLICE_BUILD := $(call level_dir,vrs_slice)

@@ -292,6 +292,14 @@ Weaknesses found
   and ``scan-top`` took the shared lock between the ECO and the finish. The
   memory stayed inside the machine throughout; only the order moved.
 
+After the release, every recipe that takes the lock passes a turnstile
+first (``flow/flow.mk``, Memory lock), so the lock is granted in the order of
+asking. ``make lock-order`` runs a shared holder, a request for the lock
+alone and a second shared request, and passes with the order ``shared_1
+exclusive shared_2``; ``make lock-order-bad`` runs the same without the
+turnstile and gets ``shared_1 shared_2 exclusive``, the order of the clean
+run. No full ``make signoff`` has run with the turnstile.
+
 Release runs on the clean run's databases
 =========================================
 

@@ -105,13 +105,16 @@ Open items:
   estimates of the trunk, so the routed trunk differs by up to 112 ps from
   the estimate (slice 3). The finish corrects an early slice by threshold
   swaps only, which can slow a pin but never speed it up.
-- `make signoff` takes its memory lock stage by stage, and `flock` gives a
-  waiting exclusive lock no precedence over new shared holders. In the clean
-  run the final slice's route came between the base top's route and its ECO,
-  and the final top's ECO waited 60 minutes behind the base top's sign-off.
-  Memory stayed inside the machine; only the order moved, which delayed the
-  base top's sign-off by about an hour (`runs/release.rst`, Weaknesses
-  found).
+- `make signoff` takes its memory lock stage by stage, and in the clean run
+  of bfa7ca5 `flock` gave a waiting exclusive lock no precedence over new
+  shared holders: the final slice's route came between the base top's route
+  and its ECO, and the final top's ECO waited 60 minutes behind the base
+  top's sign-off. Memory stayed inside the machine; only the order moved,
+  which delayed the base top's sign-off by about an hour (`runs/release.rst`,
+  Weaknesses found). Since release 1.0 every recipe passes a turnstile,
+  so the lock goes to recipes in the order of asking (`make lock-order`
+  passes, and its `-bad` goal shows the old order). No full `make signoff`
+  has run with it, and the lock is still taken stage by stage.
 - Thin margins of the final slice (clean run, as in sign-off runs 4 and 5): VSS drop 5.53 mV
   against 5.6 mV, clock pin slew 58.6 ps against 60 ps, hold +1.2 ps at FF.
   The VSS figure sits in the row below the halo of tag banks 2 and 3, whose
@@ -174,7 +177,8 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the lint, the document build, the four-state reset check, `signoff
+It runs the lint, the document build, the four-state reset check, the order
+in which the memory lock of `make signoff` is granted (`make lock-order`), `signoff
 run --only lock,design,bench,coverage,mutants` on the top and `--only
 lock,design,bench,coverage` on the slice, the slice flow through global and
 detailed placement with its stage checks, our floorplan and scan check,
@@ -190,7 +194,8 @@ utilization, channels, Vt mix). The final revision (`REV=final`) is built in
 the base's floorplan. Steps that do not depend on each other run side by
 side (`scripts/signoff_schedule.sh`), and the top's detailed route, routed
 ECO and finish, which take up to 48 GB, hold a lock file alone while they
-run. Each step leaves its log and result in `build/signoff_steps`. The
+run, and the lock is granted in the order of asking (a turnstile ahead of
+it, added after release 1.0; the clean run of bfa7ca5 ran without it). Each step leaves its log and result in `build/signoff_steps`. The
 clean run of bfa7ca5 ran 7.8 hours in its first session (11:19 to the stop
 at about 19:06, `make slice-final` and then `make signoff`) and 3.1 hours in
 its second, of which one hour redid the final top's ECO that the stop had
