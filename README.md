@@ -74,7 +74,7 @@ of them an input of a flow stage or of a sign-off run.
 | Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | slice 30 of 30 and 18 of 20 (survivor 96 proved equivalent by `make wave-dispatch`; survivor 99 proved equivalent by `make compactor-group`); top 30 of 30 and 19 of 20 (survivor 93, proved equivalent by `make fill-bypass`) | clean run of bfa7ca5 (as base: mutant runs of the bench of 0e1d424; final: slice and top sign-off runs 5) |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | clean run of bfa7ca5 (as sign-off runs) |
 
-The clean run's sign-off reports repeat every figure of the rows whose source names a per-level run, apart from the RTL simulation time (`runs/release.rst`, Figures against the per-level runs). The four-state reset check (`make xcheck`) passed on the RTL of both revisions in the clean run. `.ci/run` passed on a fresh clone of commit 1ffd614 with an empty environment and home folder: `ci: 0 of 10 steps failed` in 14.8 minutes, `make formal` with its three proofs among the steps. Later commits change only records and documents.
+The clean run's sign-off reports repeat every figure of the rows whose source names a per-level run, apart from the RTL simulation time (`runs/release.rst`, Figures against the per-level runs). The four-state reset check (`make xcheck`) passed on the RTL of both revisions in the clean run. `.ci/run` passed on a fresh clone of commit 9a93d60 with an empty environment and home folder: `ci: 0 of 11 steps failed` in 14.9 minutes, with `make formal` (three proofs) and `make lock-order` among the steps. Later commits change only documents.
 
 Surviving mutants. Mutants 96 (the slice's `disp_last` loaded while `disp_valid` is low) and
 99 (the compactor's `group_break` enable, final revision) survive. `make
