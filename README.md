@@ -29,8 +29,9 @@ on all four configurations on that run's databases, and `make handoff` and
 come from that run; each of its sign-off figures equals the per-level
 sign-off run's (base: slice run 8, top run 6 on run I; final: slice and top
 sign-off runs 5), apart from the RTL simulation time. Commits after bfa7ca5
-change only records, documents and the formal checks of `make formal`, none
-of them an input of a flow stage or of a sign-off run.
+change records, documents, the formal checks of `make formal` and the order
+in which `make signoff` grants its memory lock (with its test, `make
+lock-order`), none of them an input of a flow stage or of a sign-off run.
 
 - **Base revision: signed off.** SIGNOFF PASS for the slice (29 checks) and
   the top (30 checks) in the clean run. Flat timing of the hierarchy passes
