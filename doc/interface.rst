@@ -367,7 +367,8 @@ Handshakes
 
 - Fetch, dispatch and completion are valid and ready handshakes. A transfer
   takes place at a rising edge at which both are 1. Valid never depends on
-  ready. Once valid is 1, it and the data stay unchanged until the transfer.
+  ready. Once valid is 1, it and the data stay unchanged until the transfer,
+  except for a fetch beat while ``rst_n`` is low (Resets, rst_n).
   We guarantee this on the outputs that we drive, and the environment must
   guarantee it on the inputs.
 - Primitive channels are credit based. ``prim_valid`` is 1 for one cycle per
@@ -436,7 +437,9 @@ Vertices and waves
   span instances.
 - A wave closes when its block is full (32 lanes), when ``WAVE_TIMEOUT``
   cycles have passed since its first lane was allocated, or at the end of a
-  draw, after the draw's last lookup.
+  draw, after the draw's last lookup. The count is compared in every cycle
+  with the timeout that the core holds, and a changed value applies at once
+  to a wave that is already open.
 - A cluster returns one completion (slice, block) per wave after it has
   received the wave's last lane. Completions may come back in any order.
 - A triangle transfer names three slots. Each slot holds the vertex of that
@@ -514,9 +517,11 @@ Latency and throughput
   triangle of that beat, at most 14 cycles. This holds when all of the beat's
   indices hit, the slice is idle, the channel holds credits, and no bank
   (index bits [1:0]) is asked more than twice by the beat.
-- Throughput. With all survivor bits set, a beat every cycle with the streams
-  in turn, a shader round trip of 200 cycles and setup returning credits
-  promptly, the port takes at least 8,000 index lanes per 1,000 cycles.
+- Throughput. With all survivor bits set, at most half of the lookups
+  missing, a beat every cycle with the streams in turn, a shader round trip
+  of 200 cycles (each completion 200 cycles after its wave's last lane) and
+  setup returning credits promptly, the port takes at least 8,000 index lanes
+  per 1,000 cycles.
 
 Registers
 =========
@@ -549,7 +554,7 @@ The registers are on ``hclk`` and 32 bits wide, at word offsets given by
      - RO
      - status
      - Bit 0, the core is out of reset (synchronized). Bit 1, the
-       configuration crossing is busy
+       configuration crossing is busy. Other bits read 0
    * - 0x010
      - LOOKUPS
      - RO
@@ -592,19 +597,25 @@ The registers are on ``hclk`` and 32 bits wide, at word offsets given by
   WAVE_TIMEOUT while the core is out of reset and STATUS bit 1 is 1 is held
   with ``ahb_hreadyout`` at 0 until the crossing completes, and is then taken.
   While the core is in reset the write is taken without wait states, and the
-  value reaches the core when the registers are sent again. If a send of the
-  old value is already under way as the core leaves reset, the core uses the
-  old value until the next send brings the new one. Values 1 to 255 count
-  cycles, and 0 is taken as 256. A smaller value only closes waves sooner.
+  value reaches the core when the registers are sent again. Values 1 to 255
+  count cycles, and 0 is taken as 256. A smaller value only closes waves
+  sooner.
 - A read of LOOKUPS holds ``ahb_hreadyout`` at 0 until the core has copied
   all six counters (a request toggle and an acknowledge toggle), then returns
   LOOKUPS. The other five counters then read the same snapshot without wait
   states.
+- Apart from the fabric reset (Resets, hresetn), every access other than a
+  read of LOOKUPS and a held write to WAVE_TIMEOUT completes without wait
+  states. While the core runs, a read of LOOKUPS takes at most 5 wait states
+  and a held write at most 5 for each crossing that it waits for.
 - While the core is in reset a read of LOOKUPS returns 0 without wait states.
   The other five counters read 0 while the core is in reset, and after it
   leaves reset until the next read of LOOKUPS.
 - The counters count in the core domain, sum the events of all eight slices,
   wrap at 32 bits and are cleared by the core reset.
+- While traffic runs, an event may be counted a few cycles before or after
+  the port transfer that it belongs to, and that offset is free. Once the
+  block is idle the counters are exact.
 
 .. list-table:: Counter events
    :header-rows: 1
@@ -644,13 +655,18 @@ rst_n
   queued triangles, cached tags and counters. Each primitive channel restarts
   with 14 credits. The shader clusters and setup are reset by the same pin, so
   both sides drop waves and credits together.
-- The fabric registers keep their values. When the core leaves reset the
-  fabric sends every configuration register again. Until that crossing
-  completes the core uses the default timeout of 64 cycles.
+- The fabric registers keep their values. The fabric sends them to the core
+  during the reset and again after it. From the release the core uses the
+  default timeout of 64 cycles until the first send after the release
+  arrives. A send under way at the release carries the value that the
+  register held when the send began, which may be the value from before a
+  write made during the reset.
 - STATUS bit 0 follows the core reset through a synchronizer, two or three
   ``hclk`` cycles late.
-- A beat offered as the reset ends waits, with ``fetch_ready`` at 0, until the
-  core is out of reset.
+- The index producer is not reset by ``rst_n``. It may keep a beat offered
+  through the reset or withdraw it while ``rst_n`` is low. A beat offered as
+  the reset ends waits, with ``fetch_ready`` at 0, until the core is out of
+  reset.
 
 hresetn
 -------
@@ -738,15 +754,16 @@ resource, or says that the order is free.
      - The beat waits at the head of the port with ``fetch_ready`` at 0, and
        every stream waits behind it until that slice returns a credit.
    * - Waves of several slices ready while a cluster is idle
-     - The cluster takes them in round-robin order of slices. A slice is served
-       by one cluster at a time. At most one new wave is given out a cycle, to
-       the first idle cluster in the order that begins after the cluster that
-       took the previous wave and wraps from cluster 3 to cluster 0 (cluster 0
-       comes first after a core reset), so a busy cluster is passed over. A
-       cluster is idle when it has no wave open or when the last lane of its
-       wave enters its output stage, which holds two lanes. With ``disp_ready``
-       held at 1, a wave whose first lane leaves in cycle t was given out in
-       cycle t-2.
+     - Each cluster keeps its own round-robin order of slices, starting after
+       the slice that it took last (slice 0 after a core reset). A slice is
+       served by one cluster at a time. At most one new wave is given out a
+       cycle, to the first idle cluster in the order that begins after the
+       cluster that took the previous wave and wraps from cluster 3 to
+       cluster 0 (cluster 0 comes first after a core reset), so a busy
+       cluster is passed over. A cluster is idle when it has no wave open or
+       when the last lane of its wave enters its output stage, which holds two
+       lanes. With ``disp_ready`` held at 1, a wave whose first lane leaves in
+       cycle t was given out in cycle t-2.
    * - A write to WAVE_TIMEOUT while the configuration crossing is busy
      - Wait states until the crossing completes, then the write is taken.
    * - A read of LOOKUPS while the core runs

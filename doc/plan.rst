@@ -218,9 +218,14 @@ Throughput
   (estimate, for the broadcast register, S0, the credit register and the top's
   counter). Four credits therefore carry 0.8 beats a cycle per slice, above
   the burst rate of 0.5.
-- The 14 setup credits let a channel send one transfer a cycle while setup's
-  credit loop is at most 14 cycles, and the sustained 0.33 transfers a cycle
-  while the loop is at most 42 cycles.
+- The 14 setup credits let a channel send one transfer a cycle while its
+  whole credit loop, from the channel's credit counter in the slice to setup
+  and back, is at most 14 cycles, and the sustained 0.33 transfers a cycle
+  while the loop is at most 42 cycles. Seven cycles of the loop lie inside
+  the block: the credit counter and the output register of the slice, the two
+  stages of ``vrs_prim_out`` out and its two credit registers back, and the
+  slice's credit input register. Setup's share, from a transfer at the pins
+  to the pulse that returns its credit, is therefore at most 7 and 35 cycles.
 
 The primitive queue must hide the time from a triangle's first miss to its
 last completion. At 0.33 triangles a cycle, 128 entries last 384 cycles. Of
@@ -508,7 +513,9 @@ go to the next block.
 
 - The next block is chosen every cycle from registered state, as the first
   free block at or after the block after the open one, the open block
-  excluded.
+  excluded. With no block open, the block opened last stands for the open
+  one (block 15 after a core reset), and it is chosen only when no other
+  block is free.
 - It is opened (generation plus one, completion cleared, lanes from 0) only if
   it is still free in the registered state of the cycle in which it is opened.
   That state includes the pins of the cycle before. Otherwise S3 stalls and a
