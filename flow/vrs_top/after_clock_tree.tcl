@@ -38,128 +38,67 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 1056 "Took out $chains delay buffers of the tree builder."
 
-# SLICE CLOCK TREE
-# The clock port is at the middle of the west edge, and each slice's clock pin
-# at the middle of its spine edge, a north and a south slice at the same x. A
-# trunk of strong buffers runs east along the spine's centre line to the
-# middle of the die, at most VRS_TRUNK_SPACING apart, and branches there as
-# an H: one buffer at the middle of each row half, and one at each slice
-# column, which drives the column's two pins. Every slice pin is then at the
-# same depth, with no delay of its own.
-proc clock_stage { block master name x y input } {
-  set buffer [odb::dbInst_create $block $master $name]
-  $buffer setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $output
-  return $output
-}
-
+# SLICE CLOCK TRUNK
+# Each slice's clock pin is at the middle of its spine edge, a north and a
+# south slice at the same x. A trunk of strong buffers runs east along the
+# spine's centre line from the clock port, one stage a slice column, and each
+# stage drives its column's two pins.
 set trunk_master [[ord::get_db] findMaster $::env(VRS_TRUNK_BUFFER)]
 set columns [dict create]
-set pin_ys {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] != "vrs_slice" } {
     continue
   }
   set clock_iterm [$inst findITerm clk]
   set box [$clock_iterm getBBox]
-  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  dict lappend columns [expr { ([$box xMin] + [$box xMax]) / 2 }] $clock_iterm
-  lappend pin_ys $y
+  dict lappend columns [expr { ([$box xMin] + [$box xMax]) / 2 }] \
+    [list $clock_iterm [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
-set xs [lsort -integer [dict keys $columns]]
-set half [expr { [llength $xs] / 2 }]
-set centre_x [expr { ([lindex $xs [expr { $half - 1 }]] + [lindex $xs $half]) / 2 }]
-set centre_y [expr { round(([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2.0) }]
-
-set port_net [[$block findBTerm clk] getNet]
-set port_x [[[lindex [[$block findBTerm clk] getBPins] 0] getBBox] xMax]
-set spacing [expr { round($::env(VRS_TRUNK_SPACING) * [$block getDbUnitsPerMicron]) }]
-set stages [expr { int(ceil(double($centre_x - $port_x) / $spacing)) }]
-set feed $port_net
-for { set stage 1 } { $stage <= $stages } { incr stage } {
-  set x [expr { $port_x + ($centre_x - $port_x) * $stage / $stages }]
-  set feed [clock_stage $block $trunk_master clock_trunk_$stage $x $centre_y $feed]
-}
-set centre $feed
-
-foreach side {west east} columns_of_side [list [lrange $xs 0 [expr { $half - 1 }]] [lrange $xs $half end]] {
-  set half_x [expr { ([lindex $columns_of_side 0] + [lindex $columns_of_side end]) / 2 }]
-  set half_net [clock_stage $block $trunk_master clock_half_$side $half_x $centre_y $centre]
-  foreach x $columns_of_side {
-    set column [lsearch $xs $x]
-    set column_net [clock_stage $block $trunk_master clock_column_$column $x $centre_y $half_net]
-    foreach clock_iterm [dict get $columns $x] {
-      $clock_iterm disconnect
-      $clock_iterm connect $column_net
-    }
+set feed [[$block findBTerm clk] getNet]
+set stage 0
+foreach x [lsort -integer [dict keys $columns]] {
+  set pins [dict get $columns $x]
+  set y [expr { round(([lindex $pins 0 1] + [lindex $pins end 1]) / 2.0) }]
+  set buffer [odb::dbInst_create $block $trunk_master clock_trunk_$stage]
+  $buffer setLocation [expr { $x - [$trunk_master getWidth] / 2 }] [expr { $y - [$trunk_master getHeight] / 2 }]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block clock_trunk_net_$stage]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $output
+  foreach pin $pins {
+    set clock_iterm [lindex $pin 0]
+    $clock_iterm disconnect
+    $clock_iterm connect $output
   }
-}
-
-# The tree builder started the top's own tree at the port too, with a chain of
-# repeaters to its first branch, near the middle of the die. That branch
-# buffer moves onto the trunk's last stage, and the repeaters go below.
-set roots {}
-foreach iterm [$port_net getITerms] {
-  if { [$iterm isOutputSignal] || [string match clock_trunk_* [[$iterm getInst] getName]] } {
-    continue
-  }
-  while { 1 } {
-    set inst [$iterm getInst]
-    if { ![string match BUF* [[$inst getMaster] getName]] } {
-      break
-    }
-    set loads {}
-    foreach load [[[$inst findITerm Y] getNet] getITerms] {
-      if { [$load isInputSignal] } {
-        lappend loads $load
-      }
-    }
-    if { [llength $loads] != 1 } {
-      break
-    }
-    set iterm [lindex $loads 0]
-  }
-  lappend roots $iterm
-}
-
-foreach iterm $roots {
-  $iterm disconnect
-  $iterm connect $centre
+  set feed $output
+  incr stage
 }
 global_connect
 
 # Tree buffers left without a load go, from the leaves back.
-proc remove_idle_clock_buffers { block } {
-  set idle 0
-  set removed 1
-  while { $removed } {
-    set removed 0
-    foreach inst [$block getInsts] {
-      if { ![string match BUF* [[$inst getMaster] getName]] } {
-        continue
-      }
-      set output_net [[$inst findITerm Y] getNet]
-      if { $output_net == "NULL" || [$output_net getSigType] != "CLOCK" } {
-        continue
-      }
-      if { [llength [$output_net getITerms]] == 1 && [llength [$output_net getBTerms]] == 0 } {
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output_net
-        incr idle
-        set removed 1
-      }
+set removed 1
+set idle 0
+while { $removed } {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set output_net [[$inst findITerm Y] getNet]
+    if { $output_net == "NULL" || [$output_net getSigType] != "CLOCK" } {
+      continue
+    }
+    if { [llength [$output_net getITerms]] == 1 && [llength [$output_net getBTerms]] == 0 } {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+      incr idle
+      set removed 1
     }
   }
-  return $idle
 }
-
-set idle [remove_idle_clock_buffers $block]
 estimate_parasitics -placement
-utl::info FLW 1057 "Trunk of $stages stages to the middle of the die, $idle idle tree buffers taken out."
+utl::info FLW 1057 "Trunk of $stage stages to the slices, $idle idle tree buffers taken out."
 
 # DISTANT LEAF SINKS
 # The tree builder can give a leaf buffer a register that stands far from it.
@@ -233,62 +172,10 @@ foreach net [$block getNets] {
 global_connect
 estimate_parasitics -placement
 
-# GATES AT THE PORT
-# The tree builder's tree reaches the clock gates beside the port, at the west
-# end, last. Gates within VRS_PORT_GATE_REACH of the port hang on a branch of
-# their own from the port instead, which takes its own delay below.
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set port_y [expr { ([$port_box yMin] + [$port_box yMax]) / 2 }]
-set port_reach [expr { round($::env(VRS_PORT_GATE_REACH) * [$block getDbUnitsPerMicron]) }]
-set port_gates {}
-set port_gate_names {}
-foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
-  set pin [get_pins [get_full_name $gate]/CLK]
-  if { [lmap clock [get_property $pin clocks] { get_full_name $clock }] ne "clk" } {
-    continue
-  }
-  set inst [sta::sta_to_db_inst $gate]
-  lassign [$inst getLocation] x y
-  if { abs($x - $port_x) + abs($y - $port_y) <= $port_reach } {
-    lappend port_gates $inst
-    lappend port_gate_names [get_full_name $gate]
-  }
-}
-set port_branch_pins {}
-if { [llength $port_gates] } {
-  set sum_x 0
-  set sum_y 0
-  foreach inst $port_gates {
-    lassign [$inst getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set branch_net [clock_stage $block $trunk_master clock_port_branch [expr { $sum_x / [llength $port_gates] }] \
-    [expr { $sum_y / [llength $port_gates] }] $port_net]
-  foreach inst $port_gates {
-    set clock_iterm [$inst findITerm CLK]
-    $clock_iterm disconnect
-    $clock_iterm connect $branch_net
-    lappend port_branch_pins [get_pins [$inst getName]/CLK]
-    utl::info FLW 1088 "[$inst getName] hangs on the port branch."
-  }
-  remove_idle_clock_buffers $block
-  global_connect
-  estimate_parasitics -placement
-}
-
 # BALANCE TARGET
 # Every register group of the top, each gate's and the ungated tree's, and
 # the registers inside each slice (its pin plus the middle of its model's
-# insertion range) are brought to the latest of them. The gates on the port
-# branch come VRS_PORT_GATE_EARLY before it.
-proc dict_value { dictionary key default } {
-  if { [dict exists $dictionary $key] } {
-    return [dict get $dictionary $key]
-  }
-  return $default
-}
-
+# insertion range) are brought to the latest of them.
 proc clock_arrival { pin } {
   return [get_property $pin arrival_max_rise]
 }
@@ -353,9 +240,6 @@ set slices [get_cells -filter "ref_name == vrs_slice" *]
 
 set target [mean_arrival $ungated]
 foreach gate $gates {
-  if { [get_full_name [get_cells -of_objects [lindex $gate 0]]] in $port_gate_names } {
-    continue
-  }
   set target [expr { max($target, [mean_arrival [lindex $gate 1]]) }]
 }
 foreach slice $slices {
@@ -364,58 +248,32 @@ foreach slice $slices {
 utl::info FLW 1051 [format "Clock target %.1f ps at SS. Slice insertion %.1f ps." $target $insertion]
 
 # SHARED DELAY
-# The gates and the ungated tree hang on the trunk's last stage beside its H.
+# The gates and the ungated tree share the clock port's net with the trunk.
 # Buffers there delay them all together until the latest register group nears
-# the target, so that part of the balance lies on their common path.
-proc latest_group { gates ungated {skip {}} } {
+# the target, so that part of the balance lies on the common path.
+proc latest_group { gates ungated } {
   set latest [mean_arrival $ungated]
   foreach gate $gates {
-    if { [get_full_name [get_cells -of_objects [lindex $gate 0]]] in $skip } {
-      continue
-    }
     set latest [expr { max($latest, [mean_arrival [lindex $gate 1]]) }]
   }
   return $latest
 }
 
-set tree_loads [lmap iterm $roots { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+set tree_loads {}
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  if { ![string match clock_trunk_* [[$iterm getInst] getName]] } {
+    lappend tree_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+}
 set shared 0
-while { [latest_group $gates $ungated $port_gate_names] < $target - 30.0 && $shared < 24 } {
+while { [latest_group $gates $ungated] < $target - 30.0 && $shared < 24 } {
   incr shared
   set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $tree_loads \
     -buffer_name clock_shared_delay_$shared -net_name clock_shared_$shared]
   set tree_loads [get_pins -of_objects $buffer -filter "direction == input"]
 }
 utl::info FLW 1058 [format "%d shared delay buffers, latest register group at %.1f ps." $shared \
-  [latest_group $gates $ungated $port_gate_names]]
-
-# The port branch takes shared delay of its own, up to its early target.
-proc port_latest { groups } {
-  set latest 0.0
-  foreach gate $groups {
-    set latest [expr { max($latest, [mean_arrival [lindex $gate 1]]) }]
-  }
-  return $latest
-}
-set port_target [expr { $target - $::env(VRS_PORT_GATE_EARLY) }]
-set branch_delays 0
-if { [llength $port_branch_pins] } {
-  set port_gate_groups {}
-  foreach gate $gates {
-    if { [get_full_name [get_cells -of_objects [lindex $gate 0]]] in $port_gate_names } {
-      lappend port_gate_groups $gate
-    }
-  }
-  set branch_loads $port_branch_pins
-  while { [port_latest $port_gate_groups] < $port_target - 30.0 && $branch_delays < 32 } {
-    incr branch_delays
-    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $branch_loads \
-      -buffer_name clock_port_delay_$branch_delays -net_name clock_port_$branch_delays]
-    set branch_loads [get_pins -of_objects $buffer -filter "direction == input"]
-  }
-}
-utl::info FLW 1089 [format "%d port branch delay buffers for %d gates, target %.1f ps." $branch_delays \
-  [llength $port_branch_pins] $port_target]
+  [latest_group $gates $ungated]]
 
 # CLOCK GATE BALANCE
 # Clock buffers ahead of each gate bring the mean of its registers to the
@@ -425,7 +283,7 @@ set gate_buffers 0
 foreach gate $gates {
   set pin [lindex $gate 0]
   set name [get_full_name [get_cells -of_objects $pin]]
-  set gate_target [expr { $name in $port_gate_names ? $port_target : $target }]
+  set gate_target $target
   foreach late $::env(VRS_LATE_GATES) {
     lassign [split $late :] pattern lateness
     if { [string match $pattern $name] } {
@@ -458,33 +316,18 @@ utl::info FLW 1055 [format "Ungated registers at %.1f ps with %d buffers." [mean
 
 # SLICE CLOCK BALANCE
 # Clock buffers ahead of each slice's pin bring the middle of its internal
-# insertion range to the target. The wires of new buffers are estimated only
-# once a pass is over, and a buffer at one pin changes the load of a trunk
-# stage that other slices share, so the passes repeat until no slice takes
-# another buffer.
-set slice_buffers [dict create]
-for { set pass 1 } { $pass <= 6 } { incr pass } {
-  set added 0
-  foreach slice $slices {
-    set name [get_full_name $slice]
-    set clock_pin [get_pins $name/clk]
-    while { [clock_arrival $clock_pin] + $insertion < $target - 12.0 && [dict_value $slice_buffers $name 0] < 24 } {
-      dict incr slice_buffers $name
-      incr added
-      set index [dict get $slice_buffers $name]
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock_pin \
-        -buffer_name ${name}_clock_delay_$index -net_name ${name}_clock_$index
-    }
+# insertion range to the target.
+foreach slice $slices {
+  set name [get_full_name $slice]
+  set clock_pin [get_pins $name/clk]
+  set delays 0
+  while { [clock_arrival $clock_pin] + $insertion < $target - 12.0 && $delays < 24 } {
+    incr delays
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock_pin \
+      -buffer_name ${name}_clock_delay_$delays -net_name ${name}_clock_$delays
   }
-  estimate_parasitics -placement
-  foreach slice $slices {
-    set name [get_full_name $slice]
-    utl::info FLW 1052 [format "%s: %d clock buffers after pass %d, registers at %.1f ps." $name \
-      [dict_value $slice_buffers $name 0] $pass [expr { [clock_arrival [get_pins $name/clk]] + $insertion }]]
-  }
-  if { $added == 0 } {
-    break
-  }
+  utl::info FLW 1052 [format "%s: %d clock buffers, registers at %.1f ps." $name $delays \
+    [expr { [clock_arrival $clock_pin] + $insertion }]]
 }
 
 # SCAN PORT BUFFERS
@@ -545,22 +388,9 @@ set_min_delay $::env(VRS_SLICE_INPUT_HOLD_MARGIN) -to $slice_inputs
 set_min_delay $::env(VRS_SLICE_OUTPUT_HOLD_MARGIN) -through $slice_outputs
 set output_path [find_timing_paths -path_delay min -through $slice_outputs]
 utl::info FLW 1061 [format "Slice outputs: hold slack %.1f ps with the margin." [get_property $output_path slack]]
-# Shift paths from a Q output into the next register's SI within one gate
-# branch drift far less from this estimate to the routed wires than paths
-# through the trunk or the slices, so they are repaired to a margin of their
-# own (VRS_SCAN_HOLD_MARGIN) in a second pass.
-set scan_inputs [get_pins -of_objects [all_registers -edge_triggered] -filter "name == SI"]
-if { [info exists ::env(VRS_SCAN_HOLD_MARGIN)] } {
-  set_false_path -hold -to $scan_inputs
-}
 repair_timing_helper -max_buffer_percent 50
 unset_path_exceptions -to $slice_inputs
 unset_path_exceptions -through $slice_outputs
-if { [info exists ::env(VRS_SCAN_HOLD_MARGIN)] } {
-  unset_path_exceptions -hold -to $scan_inputs
-  repair_timing -hold -hold_margin $::env(VRS_SCAN_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
-    -max_buffer_percent 50 -verbose
-}
 detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 1

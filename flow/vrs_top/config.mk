@@ -88,28 +88,16 @@ export PRE_RESIZE_TCL = $(VRS_FLOW)/vrs_top/long_wires.tcl
 
 # CLOCK TREE
 # The slices are macro sinks. Their timing models carry the insertion delay
-# inside each slice. After the tree, the top's own script runs a trunk from
-# the clock port to the middle of the die, where it branches as an H to the
-# slices and feeds the tree builder's tree of the top's registers. It brings
-# every register group and the slices' registers to one target, and timing
-# repair follows with the functional mode's SDC.
+# inside each slice. After the tree, the top's own script feeds the slices
+# from a trunk along the spine, brings every register group and the slices'
+# registers to one target, and timing repair follows with the functional
+# mode's SDC.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export VRS_SDC = $(VRS_ROOT)/constraints/vrs_top_func.sdc
 export VRS_SLICE_SLOW_LIB = $(SLICE_VIEWS)/vrs_slice_slow.lib
 export VRS_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
-export VRS_TRUNK_SPACING = 140
 export VRS_LEAF_REACH = 40
-
-# The tree builder's tree starts near the middle of the die, so it reached the
-# fetch gates at the west end last, at 600 ps at SS over wires of up to 157 um,
-# and they set the target of every other group. Their port registers stood
-# 14 ps after the mean clock at FF, and each fetch_index bit took 7.3 hold
-# buffers (tree trial K). Gates within VRS_PORT_GATE_REACH of the clock port
-# hang on a branch of their own from the port, balanced VRS_PORT_GATE_EARLY
-# before the target, well inside the port skew bound of 62.5 ps.
-export VRS_PORT_GATE_REACH = 80
-export VRS_PORT_GATE_EARLY = 20
 
 # A gate can be clocked later than the target by VRS_LATE_GATES (pattern:ps).
 # Run H clocked the dispatch clusters' output and skid registers 60 ps late for
@@ -120,32 +108,17 @@ export VRS_PORT_GATE_EARLY = 20
 export VRS_LATE_GATES =
 export POST_CTS_TCL = $(VRS_FLOW)/vrs_top/after_clock_tree.tcl
 export SETUP_SLACK_MARGIN = 15
-
-# Hold margin on top of the SDC's 10 ps uncertainty. From the tree's estimate
-# to the routed database of tree trial B, hold at FF fell by at most 10.5 ps on
-# register paths and 6.9 ps on input port paths, so they repair to 10 ps here
-# and in the ECO. Slice output paths fell by up to 50 ps there, on the old
-# trunk, and the ECO repairs them on the routed wires.
-export HOLD_SLACK_MARGIN = 10
-
-# Shift paths from Q into the next SI of one gate branch took 3,721 of the
-# 9,217 hold buffers after the tree of run I. Before repair, 3,171 of them
-# read between 10 and 15 ps of hold at FF, short of the flow margin alone. On
-# the routed database of tree trial B their hold fell by more than 3.6 ps at
-# only 1% of 6,466 endpoints, so they repair to 8 ps here and in the ECO.
-export VRS_SCAN_HOLD_MARGIN = 8
+export HOLD_SLACK_MARGIN = 15
 
 # Flat timing of run F read -3.0 ps of hold at FF into u_slice4's prim_credit,
 # a path that the top's own run, timed by the slice's model, passed. The model's
 # hold arcs hold the slice's clock tree without the 5% late derate, about 10 ps
 # at FF, which repair adds at the slice inputs, after the tree and in the ECO.
-# At the outputs the model's arcs are cell delays, which the early derate
-# scales. There the flat hierarchy read 3.8 to 5.2 ps less hold than the model
-# at FF (2,715 endpoints, the tree of trial C, the slice's extracted wires), so
-# repair after the tree keeps 6 ps more there. The ECO's hold margin covers
-# them on the routed wires.
+# Run H read -6.4 ps at sign-off and -11.1 ps flat from a slice output into the
+# dispatch queue, so repair after the tree keeps the same margin at the slice
+# outputs. The ECO's hold margin of 15 ps covers them on the routed wires.
 export VRS_SLICE_INPUT_HOLD_MARGIN = 10
-export VRS_SLICE_OUTPUT_HOLD_MARGIN = 6
+export VRS_SLICE_OUTPUT_HOLD_MARGIN = 10
 
 # ROUTING
 # Signals route on M2 to M7. M8 and M9 carry the power mesh alone. Timing is
@@ -172,7 +145,3 @@ export PRE_FILLCELL_TCL = $(VRS_FLOW)/scripts/routed_eco.tcl
 # sign-off run 2).
 export VRS_ECO_SLEW_MARGIN = 30
 export VRS_ECO_SETUP_MARGIN = 20
-
-# Run I's ECO repaired hold to 15 ps, and its sign-off read 12.9 ps at FF.
-export VRS_ECO_HOLD_MARGIN = 10
-export VRS_ECO_SCAN_HOLD_MARGIN = 8
