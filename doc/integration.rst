@@ -202,8 +202,12 @@ Resets and test
    * - ``hresetn``
      - ``hclk``
      - 8 ``hclk`` cycles (20 ns)
-     - Asserted asynchronously, active low. It clears the registers and the
-       fabric side of every crossing, and the core keeps running.
+     - Asserted asynchronously, active low. It closes the AHB-Lite slave at
+       the first ``hclk`` edge after it falls, and it is released through a
+       two-stage synchronizer. It clears the registers and the fabric side of
+       every crossing, and the core keeps running. After power up the bus
+       must show ``ahb_hready`` at 1 at some edge while ``hresetn`` is low,
+       as it does with its master idle in reset.
 
 Both resets may be asserted at any time while both clocks run, and no port
 takes a transfer while the logic behind it is in reset. What each reset does

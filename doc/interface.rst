@@ -677,13 +677,24 @@ hresetn
   The core realigns its side of each crossing, and when the fabric leaves
   reset it sends every configuration register again, so the core receives the
   defaults.
+- The fabric is in reset from the first rising edge of ``hclk`` after
+  ``hresetn`` falls. A fall that coincides with an edge may be seen at that
+  edge or at the next.
 - While the fabric is in reset the slave takes no transfer, and holds
   ``ahb_hreadyout`` at 0. A transfer started in that time waits. After
-  ``hresetn`` rises, ``ahb_hreadyout`` rises at the third rising edge of
-  ``hclk`` (two synchronizer stages and one register), and the waiting
-  transfer is taken at the next edge.
-- A transfer in progress when ``hresetn`` falls is abandoned. A write that
-  has not completed has no effect.
+  ``hresetn`` rises, the fabric leaves reset at the third rising edge of
+  ``hclk`` (two synchronizer stages and one register). A waiting transfer is
+  taken at that edge as if its address phase were sampled there, so
+  ``ahb_hreadyout`` rises at that edge and the transfer completes at the
+  next, unless it is one that takes wait states (Registers). While the core
+  runs, a write to WAVE_TIMEOUT waits there for the fabric's first send after
+  the reset.
+- A transfer in progress when the fabric enters reset is abandoned. A write
+  that has not completed has no effect, and no send to the core starts after
+  that edge with a value written after it. A master that still waits in an
+  abandoned data phase sees it end with OKAY once ``ahb_hreadyout`` rises.
+- ``ahb_hready`` must be 1 at some edge while ``hresetn`` is low after power
+  up, as on a bus whose master is idle in reset.
 
 Test mode
 ---------

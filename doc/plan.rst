@@ -685,13 +685,30 @@ Resets
 ------
 
 Each clock domain has its own active-low reset pin. Assertion may be
-asynchronous at the pin. Each pin passes a two-stage synchronizer in the top.
-The synchronizer output closes that domain's ports at once, and one register
-later it becomes the synchronous reset of the domain's logic, so no transfer is
-taken and then dropped. Each slice registers the core reset once more. Every
-flop therefore maps to a scan flop. Clocks run during reset. What each reset
-does at the ports is given in the Interface specification, Resets. In
-short:
+asynchronous at the pin. Each pin passes a two-stage synchronizer in the top,
+and every reset acts on registers through their D inputs, so every flop maps
+to a scan flop. Clocks run during reset. The two domains close in different
+ways:
+
+- Core. The synchronizer output closes the core's ports at once, and one
+  register later it becomes the synchronous reset of the core logic, so no
+  transfer is taken and then dropped. Each slice registers the core reset once
+  more.
+- Fabric. The pin, ANDed with the synchronizer output, is the fabric's reset.
+  It closes the AHB-Lite slave and the fabric side of each crossing at the
+  first ``hclk`` edge after the pin falls, and it rises only through the
+  synchronizer. A master may be reset by the same pin and stop driving its
+  write data, so a data phase under way at that edge must not take effect.
+  An address phase sampled while the fabric is closed is kept in a register
+  of its own and taken as an address phase at the first edge with the fabric
+  open, so it waits rather than being lost. The raw pin reaches these
+  registers through the AND, so at an edge that coincides with the fall each
+  register may see the fall at that edge or at the next. Every outcome is one
+  of the two that the Interface specification allows: the transfer at that
+  edge is abandoned, or it waits and is taken after the reset.
+
+What each reset does at the ports is given in the Interface specification,
+Resets. In short:
 
 - ``rst_n`` clears the whole core domain, waves and credits in flight,
   queued triangles, cached tags and counters. The clusters and setup share
@@ -706,13 +723,14 @@ The minimum lengths are 16 ``clk`` cycles for ``rst_n`` and 8 ``hclk`` cycles
 for ``hresetn``, both 20 ns. Inside a domain a synchronous reset clears every
 pipeline stage, FIFO and credit counter at the first edge at which it is seen,
 so the length is set by the crossings. Before the logic of a domain leaves
-reset, the other side must have seen the reset, cleared its toggles, and the
-cleared toggles must have passed the synchronizers back. The tables give the
-worst case of that chain, with each synchronizer taking up to three edges of
-its clock because the signal it samples is asynchronous to it. Leaving reset
-takes at least three edges of the domain's clock after the pin rises (two
-synchronizer stages and the reset register), and that time counts toward the
-chain.
+reset, the other side must have answered the reset on each crossing, and its
+answer must have passed the synchronizers back. Otherwise a toggle from
+before the reset could arrive after the release and be taken as a new
+request. The tables give the worst case of that chain, with each synchronizer
+taking up to three edges of its clock because the signal it samples is
+asynchronous to it. Leaving reset takes three edges of the domain's clock
+after the pin rises (two synchronizer stages and one register), at least two
+periods, and that time counts toward the chain.
 
 .. list-table:: ``rst_n``
    :header-rows: 1
@@ -733,10 +751,13 @@ chain.
      - 3.75
    * - Chain
      - 18.75
-   * - Less the core's release, three ``clk`` edges
-     - 3.75
-   * - Shortest pin low time, 12 ``clk`` cycles, against 16 (20 ns)
-     - 15
+   * - Less the core's release, two ``clk`` periods
+     - 2.5
+   * - Shortest pin low time, 13 ``clk`` cycles, against 16 (20 ns)
+     - 16.25
+
+The core does not see a fabric reset. It acknowledges whatever request
+toggle it sees, so the fabric's cleared toggles come back as acknowledges.
 
 .. list-table:: ``hresetn``
    :header-rows: 1
@@ -744,25 +765,23 @@ chain.
 
    * - Step
      - ns
-   * - Pin through the fabric synchronizer, three ``hclk`` edges
-     - 7.5
-   * - Fabric reset register
+   * - Pin to the first ``hclk`` edge, which clears the fabric's request
+       toggles and closes the slave
      - 2.5
-   * - Fabric reset state through the core synchronizer, three ``clk`` edges
+   * - Cleared toggles through the core synchronizers, three ``clk`` edges
      - 3.75
-   * - Core clears its acknowledge toggles
+   * - Core acknowledge registers follow them
      - 1.25
-   * - Cleared toggles through the fabric synchronizers, three ``hclk``
-       edges
+   * - Acknowledges through the fabric synchronizers, three ``hclk`` edges
      - 7.5
    * - Chain
-     - 22.5
-   * - Less the fabric's release, three ``hclk`` edges
-     - 7.5
-   * - Shortest pin low time, 6 ``hclk`` cycles, against 8 (20 ns)
      - 15
+   * - Less the fabric's release, two ``hclk`` periods
+     - 5
+   * - Shortest pin low time, 4 ``hclk`` cycles, against 8 (20 ns)
+     - 10
 
-Both resets therefore have 5 ns of margin. The slice's extra reset register
+The margins are 3.75 ns for ``rst_n`` and 10 ns for ``hresetn``. The slice's extra reset register
 holds the slice logic in reset one cycle longer and is not on either chain.
 
 With ``test_mode`` at 1 the raw pins drive the synchronized resets, so that

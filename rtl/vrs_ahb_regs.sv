@@ -3,8 +3,7 @@ module vrs_ahb_regs
   import vrs_pkg::*;
 (
   input  logic                 hclk,
-  input  logic                 rst_n,
-  input  logic                 accept,           // fabric out of reset, one cycle ahead of rst_n
+  input  logic                 accept,           // fabric open: falls with hresetn, rises through the synchronizer
   input  logic                 scan_en,
 
   // PORT
@@ -48,15 +47,42 @@ module vrs_ahb_regs
   localparam logic [9:0] WORD_ERRORS = 10'h009;
 
   // ADDRESS PHASE
-  logic access;
-  logic read_access;
-  logic lookups_read;
-  logic timeout_write;
+  logic       selected;
+  logic       replay;
+  logic       phase_write;
+  logic [9:0] phase_addr;
+  logic       access;
+  logic       read_access;
+  logic       lookups_read;
+  logic       timeout_write;
 
-  assign access        = ahb_hsel & ahb_htrans_active & ahb_hready;
-  assign read_access   = access & !ahb_hwrite;
-  assign lookups_read  = read_access & (ahb_haddr == WORD_LOOKUPS) & core_alive;
-  assign timeout_write = access & ahb_hwrite & (ahb_haddr == WORD_TIMEOUT);
+  assign selected = ahb_hsel & ahb_htrans_active & ahb_hready;
+
+  // TRANSFER STARTED IN RESET
+  // An address phase sampled while the fabric is closed waits here with hreadyout at 0, and it is taken as
+  // an address phase at the first edge that the fabric is open, while the master still waits in its data
+  // phase. A data phase already under way when hresetn falls is never kept, so it is abandoned.
+  logic       kept_valid_q;
+  logic       kept_write_q;
+  logic [9:0] kept_addr_q;
+
+  always_ff @(posedge hclk) begin
+    if (ahb_hready) begin
+      kept_valid_q <= selected & !accept;
+      kept_write_q <= ahb_hwrite;
+      kept_addr_q  <= ahb_haddr;
+    end else if (accept) begin
+      kept_valid_q <= 1'b0;
+    end
+  end
+
+  assign replay        = kept_valid_q & accept & !ahb_hready;
+  assign phase_write   = replay ? kept_write_q : ahb_hwrite;
+  assign phase_addr    = replay ? kept_addr_q : ahb_haddr;
+  assign access        = accept & (replay | selected);
+  assign read_access   = access & !phase_write;
+  assign lookups_read  = read_access & (phase_addr == WORD_LOOKUPS) & core_alive;
+  assign timeout_write = access & phase_write & (phase_addr == WORD_TIMEOUT);
 
   // DATA PHASE STATE
   logic                 hreadyout_q;
@@ -72,7 +98,7 @@ module vrs_ahb_regs
   logic                 write_hold;
   logic                 ready_next;
 
-  assign landing    = write_pending_q & hreadyout_q;
+  assign landing    = accept & write_pending_q & hreadyout_q;
   assign snap_done  = snap_wait_q & !snap_issue_q & snap_idle & core_alive;
   assign snap_abort = snap_wait_q & !core_alive;
   assign write_hold = core_alive & cfg_busy;
@@ -87,24 +113,18 @@ module vrs_ahb_regs
     end
   end
 
-  // Hreadyout stays low while the fabric is in reset, so a transfer waits until the registers can take it.
   always_ff @(posedge hclk) begin
     if (!accept) begin
-      hreadyout_q <= 1'b0;
-    end else begin
-      hreadyout_q <= ready_next;
-    end
-  end
-
-  always_ff @(posedge hclk) begin
-    if (!rst_n) begin
+      hreadyout_q     <= 1'b0;
       write_pending_q <= 1'b0;
       snap_wait_q     <= 1'b0;
       snap_issue_q    <= 1'b0;
       snap_valid_q    <= 1'b0;
       timeout_q       <= TIMEOUT_W'(TIMEOUT_DEFAULT);
     end else begin
-      if (hreadyout_q) begin
+      hreadyout_q <= ready_next;
+
+      if (ahb_hready || replay) begin
         write_pending_q <= timeout_write;
       end
 
@@ -143,7 +163,7 @@ module vrs_ahb_regs
   assign snap_ready = snap_valid_q & core_alive & snap_idle;
 
   always_comb begin
-    case (ahb_haddr)
+    case (phase_addr)
       WORD_ID:        read_value = ID_VALUE;
       WORD_TIMEOUT:   read_value = 32'(landing ? ahb_hwdata : timeout_q);
       WORD_STATUS:    read_value = {30'b0, cfg_busy, core_alive};
@@ -160,13 +180,13 @@ module vrs_ahb_regs
 
   vrs_clock_gate u_hrdata_gate (
     .clk       (hclk),
-    .enable    (!rst_n | read_access | snap_done | snap_abort),
+    .enable    (!accept | read_access | snap_done | snap_abort),
     .scan_en   (scan_en),
     .gated_clk (hrdata_clk)
   );
 
   always_ff @(posedge hrdata_clk) begin
-    if (!rst_n) begin
+    if (!accept) begin
       hrdata_q <= '0;
     end else begin
       hrdata_q <= hrdata_next;

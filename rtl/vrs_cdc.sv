@@ -15,8 +15,7 @@ module vrs_cdc
   output logic                 snapshot_load,
 
   // FABRIC SIDE
-  output logic                 fabric_accept,
-  output logic                 fabric_reset_n,
+  output logic                 fabric_accept,    // falls with hresetn, rises through the synchronizer
   output logic                 core_alive,       // core out of reset, seen on hclk
   input  logic [TIMEOUT_W-1:0] cfg_value,
   input  logic                 cfg_write,
@@ -45,8 +44,9 @@ module vrs_cdc
   assign core_reset_n = test_mode ? rst_n : core_reset_q;
 
   // FABRIC RESET
+  // The raw pin closes the fabric side at the first edge after it falls, so nothing on the bus takes effect
+  // while the synchronizer catches up. The release comes through the synchronizer alone.
   logic fabric_reset_sync;
-  logic fabric_reset_q;
 
   vrs_sync u_fabric_reset_sync (
     .clk (hclk),
@@ -54,13 +54,7 @@ module vrs_cdc
     .q   (fabric_reset_sync)
   );
 
-  assign fabric_accept = test_mode ? hresetn : fabric_reset_sync;
-
-  always_ff @(posedge hclk) begin
-    fabric_reset_q <= fabric_accept;
-  end
-
-  assign fabric_reset_n = test_mode ? hresetn : fabric_reset_q;
+  assign fabric_accept = test_mode ? hresetn : hresetn & fabric_reset_sync;
 
   // CORE STATUS
   vrs_sync u_core_status_sync (
@@ -89,12 +83,12 @@ module vrs_cdc
     .q   (cfg_ack_seen)
   );
 
-  assign cfg_send         = cfg_pending_q & (cfg_request_q == cfg_ack_seen);
+  assign cfg_send         = fabric_accept & cfg_pending_q & (cfg_request_q == cfg_ack_seen);
   assign cfg_request_next = cfg_request_q ^ cfg_send;
   assign cfg_pending_next = !core_alive | (cfg_pending_q & !cfg_send) | cfg_write;
 
   always_ff @(posedge hclk) begin
-    if (!fabric_reset_n) begin
+    if (!fabric_accept) begin
       cfg_request_q <= 1'b0;
       cfg_pending_q <= 1'b1;
     end else begin
@@ -145,7 +139,7 @@ module vrs_cdc
 
   // The request returns to zero with the core, because a stale acknowledge could otherwise end the next read before its copy.
   always_ff @(posedge hclk) begin
-    if (!fabric_reset_n || !core_alive) begin
+    if (!fabric_accept || !core_alive) begin
       snap_request_q <= 1'b0;
     end else if (snap_issue) begin
       snap_request_q <= !snap_request_q;

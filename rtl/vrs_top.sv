@@ -63,7 +63,6 @@ module vrs_top
   logic                 core_accept;
   logic                 core_reset_n;
   logic                 fabric_accept;
-  logic                 fabric_reset_n;
   logic                 core_alive;
   logic [TIMEOUT_W-1:0] cfg_timeout;
   logic [TIMEOUT_W-1:0] cfg_value;
@@ -84,7 +83,6 @@ module vrs_top
     .cfg_timeout    (cfg_timeout),
     .snapshot_load  (snapshot_load),
     .fabric_accept  (fabric_accept),
-    .fabric_reset_n (fabric_reset_n),
     .core_alive     (core_alive),
     .cfg_value      (cfg_value),
     .cfg_write      (cfg_write),
@@ -227,7 +225,6 @@ module vrs_top
   // REGISTERS
   vrs_ahb_regs u_ahb (
     .hclk               (hclk),
-    .rst_n              (fabric_reset_n),
     .accept             (fabric_accept),
     .scan_en            (scan_en),
     .ahb_hsel           (ahb_hsel),

@@ -388,8 +388,10 @@ the routed wires put 74 to 84 ps before the mean.
 
 The fix that follows from this is a balance of the slice pins and the port
 branch on the routed, extracted wires ahead of the ECO's repair, with
-``VRS_PORT_GATE_EARLY`` judged on those wires. It was not written in this
-session.
+``VRS_PORT_GATE_EARLY`` judged on those wires. It has not been written. The
+work is deferred: from commit 725c2ea the top's tree script and its
+``config.mk`` are release 1.0's again, and trial L's flow runs at commit
+34e58c3 (``git checkout 34e58c3``, then the base top's flow).
 
 Not run or not checked here
 ---------------------------

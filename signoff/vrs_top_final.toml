@@ -89,6 +89,17 @@ to = ["u_cdc.u_fabric_reset_sync.stage1_q"]
 modes = ["func"]
 reason = "asynchronous fabric reset pin into its synchronizer"
 
+# The pin also closes the fabric at the first hclk edge after it falls,
+# ANDed with the synchronizer output, so that no bus transfer or send takes
+# effect while the synchronizer catches up (Barito-VRS specification, Resets).
+# Every register that it reaches takes its reset value at the next edge, and
+# the release comes through the synchronizer alone.
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["func"]
+reason = "asynchronous assertion of the fabric reset: the raw pin, ANDed with its synchronizer's output, is the synchronous reset of the AHB-Lite slave and the fabric side of each crossing; its release is synchronous through the two-stage synchronizer"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

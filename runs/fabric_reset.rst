@@ -1,0 +1,107 @@
+Fabric reset at the AHB-Lite port
+=================================
+
+Two faults of the fabric side showed once the testbench modelled a real
+AHB-Lite bus. Until then it tied ``ahb_hready`` to ``ahb_hreadyout``, so an
+address phase could never be sampled while the slave held its output low,
+and its master stopped at the fall of ``hresetn``. The bench now has a
+second slave with no wait states, an HREADY multiplexer selected by the
+owner of the data phase, and a master that either keeps running through the
+reset or is reset with it.
+
+Cases
+-----
+
+- ``+test=ahb`` (``reset_access_sweep``): the reset falls at a random phase
+  between two edges and lasts 8 ``hclk`` cycles. With the master running, a
+  transfer is sampled at every edge from the first after the fall to the
+  third after the rise (11 edges). With the master reset too, its first
+  transfer is sampled at the first, second or third edge after the rise.
+  Each of a WAVE_TIMEOUT write of 147, an ID read, a WAVE_TIMEOUT read, a
+  STATUS read and a LOOKUPS read, 70 resets in all. The bench checks the
+  edge that sampled the transfer, its wait states, OKAY, the value read, and
+  after the write that WAVE_TIMEOUT reads 147 and the core closes waves after
+  147 cycles.
+- ``+test=resets`` (``held_write_resets``): WAVE_TIMEOUT at 200 and sent, a
+  wave opened by three new vertices, then writes of 200 and 2, the second
+  held in its data phase by the busy crossing. ``hresetn`` falls 0.1 to
+  11.9 ns into that data phase in 24 steps, with the master reset (its write
+  data a random word) and with it still driving. The open wave must close
+  after 64 to 200 cycles and WAVE_TIMEOUT must read 64 afterwards.
+
+The monitor's check that ``ahb_hreadyout`` is 1 at the fourth edge after the
+rise is skipped while a transfer sampled in the reset still waits, since a
+waiting WAVE_TIMEOUT write or LOOKUPS read takes its own wait states there
+(Interface specification, Resets).
+
+Before the mend
+---------------
+
+``signoff run signoff/vrs_top.toml --only bench`` on the RTL of 725c2ea with
+the new bench: 10 of 12 runs passed. Lines from the two that failed::
+
+    ahb: WAVE_TIMEOUT write sampled around a fabric reset, master running: failed at 11 of 11 edges after
+      the fall (1 2 3 4 5 6 7 8 9 10 11), first at edge 1, 0 wait states, at least 10 expected,
+      WAVE_TIMEOUT then reads 64, 147 expected, the core then closes waves after 64 cycles, 147 expected
+    ahb: LOOKUPS read ... master running: 11 of 11 ... read 0x00000000, 0x00001e99 expected
+    ahb: BENCH FAIL: stopped after 10 failures
+    resets: fabric reset into a held WAVE_TIMEOUT write, master reset: 5 of 24 steps failed, first at
+      8.157 ns, the open wave closed after 20 cycles, 64 to 200 expected
+    resets: fabric reset into a held WAVE_TIMEOUT write, master driving: 9 of 24 steps failed, first at
+      7.883 ns, the open wave closed after 20 cycles, 64 to 200 expected
+    resets: ID read in the first cycle after the fabric reset gave 0x00000000
+
+Causes
+------
+
+- The slave registered an address phase only at an edge where its own
+  ``hreadyout`` was 1, and its data phase state was cleared while in reset,
+  so a transfer sampled in reset was completed with OKAY after the reset and
+  never taken. The read data register was held at 0 in reset.
+- The fabric reset acted only through its two-stage synchronizer, so for two
+  or three edges after the fall a held write still landed and its value was
+  sent to the core.
+
+Mend
+----
+
+- The pin, ANDed with the synchronizer output, is the fabric's reset. The
+  slave and the fabric side of each crossing close at the first edge after
+  the fall, and no send starts while it is low. The release still comes
+  through the synchronizer. The extra fabric reset register is gone.
+- An address phase sampled while the fabric is closed is kept in a register
+  of its own and taken as an address phase at the first edge with the fabric
+  open, while its master still waits. A data phase under way at the fall is
+  never kept, so it is abandoned.
+- The slave takes an address phase at any edge with ``ahb_hready`` at 1,
+  whichever slave drove it. With the earlier condition (its own
+  ``hreadyout``) a write sampled at the third edge after the rise, with
+  HREADY from the other slave, was lost: the first mended RTL failed
+  ``+test=ahb`` at edge 11 in both master modes on 7 seeds.
+
+The crossing check's reset scheme holds a raw reset to synchronizer chains,
+so the new path from the pin is listed under the scheme ``other`` with its
+reason in ``signoff/vrs_top.toml``, which the check takes on the reason and
+prints as not verified. The bench cases above test that path. The minimum length of ``hresetn`` follows from the
+crossings as built (Barito-VRS specification, Resets): 4 ``hclk`` cycles
+against the 8 specified.
+
+After the mend
+--------------
+
+``signoff run --only bench`` on the mended RTL (the commit that adds this
+record) passed all 12 runs in both revisions: 16 of 16 items, 518 s for the
+base and 608 s for the final revision (``eco/final.patch`` on a copy, run
+side by side on three threads each). The ``resets`` run printed::
+
+    # fabric reset into a held write, master reset: held at the fall in 24 of 24 steps
+    # fabric reset into a held write, master driving: held at the fall in 24 of 24 steps
+
+The ``ahb`` run takes 16 us of simulated time against 8 us before, and the
+``resets`` run 44 us against 35 us. ``make xcheck`` passes in both
+revisions.
+
+Not run here: gate-level simulation, which the sign-off of each laid-out top
+runs on its netlists, and the new cases at another clock ratio (the core
+is idle during the sweep, and the clocks keep their 2:1 ratio). A transfer
+sampled at the edge just before the fall is not a case of its own.
