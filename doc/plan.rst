@@ -781,8 +781,9 @@ toggle it sees, so the fabric's cleared toggles come back as acknowledges.
    * - Shortest pin low time, 4 ``hclk`` cycles, against 8 (20 ns)
      - 10
 
-The margins are 3.75 ns for ``rst_n`` and 10 ns for ``hresetn``. The slice's extra reset register
-holds the slice logic in reset one cycle longer and is not on either chain.
+The margins are 3.75 ns for ``rst_n`` and 10 ns for ``hresetn``. The
+slice's extra reset register holds the slice logic in reset one cycle longer
+and is not on either chain.
 
 With ``test_mode`` at 1 the raw pins drive the synchronized resets, so that
 scan can control reset. ``test_mode`` is 0 in functional mode.

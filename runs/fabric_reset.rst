@@ -82,7 +82,14 @@ Mend
 The crossing check's reset scheme holds a raw reset to synchronizer chains,
 so the new path from the pin is listed under the scheme ``other`` with its
 reason in ``signoff/vrs_top.toml``, which the check takes on the reason and
-prints as not verified. The bench cases above test that path. The minimum length of ``hresetn`` follows from the
+prints as not verified. The bench cases above test that path. On the base
+top's placed database of the mend (``signoff run --only crossings`` with the
+placed database standing in for the final one), the check passed with the
+note ``listed with a reason, and not verified: other/hresetn``. Without the
+entry it failed with ``58 crossings with no [[crossing]] entry: hresetn
+(asynchronous) to u_cdc.cfg_request_q (hclk)``, and with the entry's scheme
+set to ``reset`` it failed with ``hresetn reaches
+u_ahb.u_hrdata_gate.u_icg.ENA, which is no flip-flop``. The minimum length of ``hresetn`` follows from the
 crossings as built (Barito-VRS specification, Resets): 4 ``hclk`` cycles
 against the 8 specified.
 
@@ -101,7 +108,19 @@ The ``ahb`` run takes 16 us of simulated time against 8 us before, and the
 ``resets`` run 44 us against 35 us. ``make xcheck`` passes in both
 revisions.
 
-Not run here: gate-level simulation, which the sign-off of each laid-out top
-runs on its netlists, and the new cases at another clock ratio (the core
+The base slice, whose RTL and flow the mend does not change, was rebuilt
+from an empty build folder on the flow of commit 7340714. Its sign-off runs
+the bench through the top with the slice's netlists in place of its RTL, so
+the new cases ran at gate level there: SIGNOFF PASS with 29 checks, and the
+record check passed against release 1.0's figures (setup +24.3 ps at SS,
+hold +2.8 ps at FF, 16.893 mW).
+
+The base top was laid out again with the mend on release 1.0's top flow up
+to global route: overflow 0, setup +1.8 ps and hold -24.8 ps at the flow's
+estimate before the routed ECO (a slice output into the error counter),
+and 8,842 hold buffers after the tree against 9,217 in release 1.0 (run I).
+Its detailed route, ECO, finish and sign-off have not run to completion.
+
+Not run here: gate-level simulation of the mended top's own netlists, and the new cases at another clock ratio (the core
 is idle during the sweep, and the clocks keep their 2:1 ratio). A transfer
 sampled at the edge just before the fall is not a case of its own.

@@ -44,3 +44,5 @@ top_tree_trial_K,vrs_top,base,"4_cts: trial I with flow margin 10 ps; 3,930 hold
 top_tree_trial_L,vrs_top,base,"4_cts of commit 47e6412: gates beside the port on a branch of their own; 2,199 hold buffers",5.0,not recorded,7.7,not recorded,not run,not routed,4573.2,not recorded,top_hold_base.rst
 top_route_trial_L,vrs_top,base,"5_2_route of trial L, extracted, before the ECO",-46.6,not recorded,-30.7,not recorded,not recorded,1,not recorded,not recorded,top_hold_base.rst
 top_signoff_trial_L,vrs_top,base,"6_final of trial L (commit 47e6412 flow); sign-off SIGNOFF FAIL on port skew (83.6 ps at FF) and setup; 4,633 hold buffers",-35.6,-690.9,1.9,not recorded,not recorded,0,4764.3,not recorded,top_hold_base.rst
+slice_rebuilt_mend,vrs_slice,base,"6_final rebuilt from an empty build folder on the flow of 7340714; sign-off SIGNOFF PASS, 29 checks, with the fabric reset bench cases",24.3,0,2.8,not recorded,0,0,4464.4,48.2,fabric_reset.rst
+top_grt_mend,vrs_top,base,"5_1_grt of the fabric reset mend on the flow of 7340714 (release 1.0's); 8,842 hold buffers after the tree; flow's estimate",1.8,0,-24.8,not recorded,0,not routed,not recorded,not recorded,fabric_reset.rst

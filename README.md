@@ -18,6 +18,41 @@ slices 0 and 1 and slices 2 and 3.
 
 ## Status
 
+**Not signed off since the fabric reset mend.** Release 1.0 (commit bfa7ca5)
+is signed off, but its AHB-Lite port had two faults, mended in commit
+04c9b6f (`runs/fabric_reset.rst`):
+
+- A transfer whose address phase was sampled while the fabric was in reset
+  completed with OKAY after the reset and was never taken.
+- A write held in its data phase when `hresetn` fell could still reach the
+  core in the two or three edges that the reset synchronizer took.
+
+The pin, ANDed with its synchronizer's output, now closes the fabric at the
+first `hclk` edge after it falls, and an address phase sampled in the reset
+waits in a register of its own and is taken when the fabric opens. New bench
+cases (70 resets around transfers of five kinds and 48 falls into a held
+write) fail 2 of the bench's 12 runs on the old RTL (base revision) and pass all 12 on the
+new one in both revisions. The mend changes the top's RTL in both
+revisions, so both tops must be laid out again. The slices do not change.
+
+State of the mended design (figures from this machine, on the flow of
+commit 7340714, which equals release 1.0's apart from the RTL and bench of the
+mend):
+
+- **Base slice: signed off again.** Its RTL and flow are release 1.0's, and
+  it was rebuilt from an empty build folder. `make signoff-slice` gives
+  SIGNOFF PASS (29 checks), with the new bench cases run on its netlists
+  inside the top, and the record check passes against release 1.0's figures
+  (setup +24.3 ps at SS, hold +2.8 ps at FF, 16.893 mW). `make scan-slice`
+  passes on its 4 chains.
+- **Base top: not signed off.** Laid out again with the mend up to global
+  route: overflow 0, setup +1.8 ps at SS in the flow's estimate, 8,842 hold
+  buffers after the tree. Its detailed route, ECO, finish and sign-off, and
+  flat timing, `make scan-top` and `make levels-check` on it, have not run
+  to completion (`signoff/pending`).
+- **Final slice and final top: not rebuilt with the mend.** Their column in
+  the table below is release 1.0's.
+
 **Release 1.0 is commit bfa7ca5.** One `make signoff` from a clean checkout
 of it, in a clone of its own with an empty build folder, gave SIGNOFF PASS at
 all four levels (base slice, base top, final slice, final top) and passed
@@ -25,60 +60,34 @@ every own check of both revisions, with the summary line `signoff: 0 of 14
 steps failed` (2026-12-26, carried across two working sessions in one clone,
 `runs/release.rst`, Clean-checkout run). `signoff run --release` then passed
 on all four configurations on that run's databases, and `make handoff` and
-`make handoff-check` passed on them for both revisions. The figures below
-come from that run; each of its sign-off figures equals the per-level
-sign-off run's (base: slice run 8, top run 6 on run I; final: slice and top
-sign-off runs 5), apart from the RTL simulation time. Commits from bfa7ca5
-to 04d12ee change records, documents, the formal checks of `make formal` and
-the order in which `make signoff` grants its memory lock (with its test,
-`make lock-order`), none of them an input of a flow stage or of a sign-off
-run.
+`make handoff-check` passed on them for both revisions. `git checkout
+bfa7ca5` rebuilds it. Unless a row says otherwise, the table below gives
+that run's figures, which predate the fabric reset mend; each of its
+sign-off figures equals the per-level sign-off run's (base: slice run 8,
+top run 6 on run I; final: slice and top sign-off runs 5), apart from the
+RTL simulation time.
 
-**Release 1.1 is in progress** (the top's clock and hold power,
-`runs/top_hold_base.rst`). Commits after 04d12ee change the top's clock tree
-and its hold margins, so the committed flow no longer rebuilds release 1.0's
-top; `git checkout release-1.0` does. The trunk now runs from the clock port
-to the middle of the die and branches there as an H to the slices, the top's
-own tree hangs on its last stage, the clock gates beside the port hang on a
-branch of their own, the slice pins are balanced in passes, and hold is
-repaired to margins set from the drift measured between the tree and the
-routed wires. On the base top's tree this gives 2,199 hold buffers against
-release 1.0's 9,217, 400 balance buffers against 811 and 260.8 um2 of clock
-tree cells against 291.5 um2 (tree trial L against the release flow
-rebuilt here). Its first route took 2,434 more hold buffers in the ECO,
-4,633 in all against the goal of at most 4,765, because the clock drifted
-between the tree's estimate and the routed wires: the fetch registers on the
-port branch stood 73 ps before the top's mean at FF, beyond the port skew
-bound of 62.5 ps. Its sign-off failed on that port skew (74 to 84 ps
-over the three corners) and on setup at SS (-35.6 ps from `disp_ready[3]`,
-after the ECO's reroute moved the clock again), while hold passed at every
-corner (+1.9 ps at FF) and the other 27 checks passed. Its standard-cell area
-was 4,764.3 um2 (release 1.0: 5,153.4 um2) and the block's power at the
-workload 143.26 mW (143.833 mW). The next step is a clock balance on the routed wires ahead of the
-ECO's repair. The final revision has not been built with the new flow, and
-no figure in the table below comes from it. The ECO script shared with the slice gained an optional
-margin for shift paths, which the slice leaves unset; the base slice,
-rebuilt on this machine with it, gave SIGNOFF PASS (29 checks) with release
-1.0's figures.
+**Release 1.1 (the top's clock and hold power) is deferred.** Its tree trial
+L took the base top's hold buffers after the tree from 9,217 to 2,199, but
+the routed clock drifted from the tree's estimate and the sign-off of its
+base top failed port skew (73.9 to 83.6 ps against 62.5 ps) and setup at SS
+(-35.6 ps from `disp_ready[3]`), with hold at +1.9 ps at FF
+(`runs/top_hold_base.rst`). From commit 725c2ea the top's tree script and
+`config.mk` are release 1.0's again, and trial L's flow runs at commit
+34e58c3. `make top-clock-report` and the ECO script's optional hold margin
+for shift paths, which both levels leave unset, stay.
 
-- **Base revision: signed off.** SIGNOFF PASS for the slice (29 checks) and
-  the top (30 checks) in the clean run. Flat timing of the hierarchy passes
-  in both modes (setup +12.3 ps at SS, hold +2.8 ps at FF in func), and the
-  reset check, the scan shift of every chain and the level checks pass.
-- **Final revision: signed off.** The final slice, built in the base's
-  frozen floorplan with its in-flight registers kept out of the M6-free band
-  and its last setup misses closed by threshold swaps on the routed
-  database, gives SIGNOFF PASS (30 checks, the frozen pins, pin order and
-  outline among them). The final top gives SIGNOFF PASS (31 checks, the
-  frozen pins, pin order, outline and slice places among them), after its
-  finish moved the one via that the detailed route left too close to a VSS
-  via stack and slowed the two clock buffers that brought slice 3's clock
-  early. Flat timing passes in both modes, with every slice's boundary skew
-  within 62.5 ps, and its scan shift, reset check and level checks pass.
-- **RTL.** One change since the freeze at e4126c5, with its report lines in
-  commit 0864390: the dispatch clusters hold a stalled port through the
-  registers' data input instead of the clock gate enable. The final revision
-  is `eco/final.patch` on a copy of it (`make final-sources`).
+- **RTL.** Two changes since the freeze at e4126c5: the dispatch clusters
+  hold a stalled port through the registers' data input instead of the
+  clock gate enable (commit 0864390, in release 1.0), and the fabric reset
+  mend (04c9b6f). The final revision is `eco/final.patch` on a copy of it
+  (`make final-sources`).
+- **Finish scripts of release 1.0's final top.** Its finish moved one via of
+  the scan enable net away from a VSS via stack
+  (`flow/vrs_top/route_repair.tcl`) and slowed the two clock buffers that
+  brought slice 3's clock early (`flow/vrs_top/finish_swaps.tcl`). Both run
+  in the final top's finish at bfa7ca5 and stay in the flow; whether the new
+  layout needs them is open until it is built.
 
 | Target (specification) | Limit | Base | Final | Source |
 |---|---|---|---|---|
@@ -103,7 +112,7 @@ rebuilt on this machine with it, gave SIGNOFF PASS (29 checks) with release
 | Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | slice 30 of 30 and 18 of 20 (survivor 96 proved equivalent by `make wave-dispatch`; survivor 99 proved equivalent by `make compactor-group`); top 30 of 30 and 19 of 20 (survivor 93, proved equivalent by `make fill-bypass`) | clean run of bfa7ca5 (as base: mutant runs of the bench of 0e1d424; final: slice and top sign-off runs 5) |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | clean run of bfa7ca5 (as sign-off runs) |
 
-The clean run's sign-off reports repeat every figure of the rows whose source names a per-level run, apart from the RTL simulation time (`runs/release.rst`, Figures against the per-level runs). The four-state reset check (`make xcheck`) passed on the RTL of both revisions in the clean run. `.ci/run` passed on a fresh clone of commit 9a93d60 with an empty environment and home folder: `ci: 0 of 11 steps failed` in 14.9 minutes, with `make formal` (three proofs) and `make lock-order` among the steps. `.ci/run` passed again on a fresh clone of 4f725ad, which holds the new clock tree: `ci: 0 of 11 steps failed` in 10.5 minutes.
+The base slice's sign-off on this machine, at commit 7340714, repeats every base slice figure of the table (its record check passes against `runs/signoff.csv`). The clean run's sign-off reports repeat every figure of the rows whose source names a per-level run, apart from the RTL simulation time (`runs/release.rst`, Figures against the per-level runs). The four-state reset check (`make xcheck`) passed on the RTL of both revisions in the clean run. `.ci/run` passed on a fresh clone of commit 9a93d60 with an empty environment and home folder: `ci: 0 of 11 steps failed` in 14.9 minutes, with `make formal` (three proofs) and `make lock-order` among the steps. `.ci/run` passed again on a fresh clone of 4f725ad, which holds trial L's clock tree: `ci: 0 of 11 steps failed` in 10.5 minutes. On a fresh clone of 04c9b6f, the fabric reset mend, it gave `ci: 0 of 11 steps failed` in 26.3 minutes, on a machine that was also routing the base slice.
 
 Surviving mutants. Mutants 96 (the slice's `disp_last` loaded while `disp_valid` is low) and
 99 (the compactor's `group_break` enable, final revision) survive. `make
@@ -123,7 +132,24 @@ Formal checks). Mutant 23 of the final top survived runs 3 and
 
 Open items:
 
-- The pending list is empty, and no item is waived or skipped.
+- `signoff/pending` lists the mended design's open levels: the base top,
+  and the final slice and final top, which are not yet laid out with the
+  mend. No item is waived or skipped.
+- Weaknesses of the new bench cases: the core is idle during the sweep of
+  transfers around a fabric reset, the clocks keep their 2:1 ratio, and a
+  transfer sampled at the edge just before the fall is not a case of its
+  own (`runs/fabric_reset.rst`). After power up the slave needs
+  `ahb_hready` at 1 at some edge while `hresetn` is low, or an address phase
+  register left from power up may be taken when the fabric opens (Interface
+  specification, Resets, and doc/integration.rst). The crossing check takes
+  the raw pin's path into the fabric registers on its written reason and
+  does not verify it.
+- Found while correcting the documents and not changed: the plan's Top units
+  and Latency tables give `vrs_prim_out` at most three stages where the RTL
+  has two, and the interface's two rows on a hit on the next block to be
+  allocated say that such a hit is always a miss, while the RTL reserves
+  that block only in cycles where the open block may spill into it (the plan
+  states that condition).
 - The final top's finish mends what its ECO left: a via of the scan enable
   net that the detailed route put too close to a VSS via stack moves along
   its pin (`flow/vrs_top/route_repair.tcl`), and slice 3's clock buffers
@@ -162,13 +188,10 @@ Open items:
   router reassigned every net from the incremental global route's guides
   (`runs/closure_base.rst`, ECO reroute trial).
 - Top hold buffers in release 1.0: 9,217 after the tree and 314 in the ECO
-  (run H: 8,296 and 1,577). The flow after 04d12ee takes 2,199 after the
-  tree; its routed ECO is the open item of release 1.1 above. The tree hook
-  balances the clock on placement estimates, and the first route of the new
-  tree moved the top's registers 19.6 ps later at FF, the H's two halves
-  about 32 ps apart at SS and the port branch's registers beyond the port
-  skew bound. A balance on the routed, extracted wires ahead of the ECO's
-  repair is the next step.
+  (run H: 8,296 and 1,577). The mended base top takes 8,842 after the tree.
+  Tree trial L of the deferred release 1.1 took 2,199 after the tree and
+  4,633 after its ECO, and failed sign-off on port skew and setup
+  (`runs/top_hold_base.rst`).
 - `flow/vrs_top/outline.tcl` sizes the spine for 949 crossing wires and the
   plan counts 965. The script stays, because the frozen outline rests on it.
   The 965 wires take 40.6% of the spine's counted tracks instead of 40%, and
