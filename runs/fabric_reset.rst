@@ -121,6 +121,16 @@ estimate before the routed ECO (a slice output into the error counter),
 and 8,842 hold buffers after the tree against 9,217 in release 1.0 (run I).
 Its detailed route, ECO, finish and sign-off have not run to completion.
 
+The top's mutant check on the mended RTL (``make function-top``) first
+left survivor 109, ``rtl/vrs_steer.sv:136: 'epoch_used && !epoch_step'
+stuck at 1``, out of a draw that the new expressions had moved: 30 of 30
+and 19 of 20 control mutants at 04c9b6f. With it the window's epoch steps
+after an epoch that pushed only a marker, so three empty epochs give draw C
+the epoch of draw A and C hits A's tags. The draws run now sends exactly
+that case on every slice (commit 7340714), which fails with the mutant
+applied by hand (``channel 4: vertex 0 names slot 128, filled before its
+group began``), and the check at 7340714 gives 30 of 30 and 20 of 20.
+
 Not run here: gate-level simulation of the mended top's own netlists, and the new cases at another clock ratio (the core
 is idle during the sweep, and the clocks keep their 2:1 ratio). A transfer
 sampled at the edge just before the fall is not a case of its own.

@@ -109,7 +109,7 @@ for shift paths, which both levels leave unset, stay.
 | Top clock insertion at SS | planned about 740 ps | 748.1 ps target after the tree; 697 ps mean at the port registers after routing | 754.8 ps target after the tree; 711.9 ps mean at the port registers after routing | clean run of bfa7ca5 (as top run I; final top sign-off run 5) |
 | Scan shift | every chain | 4 slice chains and 36 top chains | 4 slice chains and 36 top chains | clean run of bfa7ca5 (as `make scan-slice scan-top`) |
 | Global route overflow, DRC | 0 | slice 0 and 0; top 0 and 0 | slice 0 and 0; top overflow 0, DRC deck 0, router markers 0 (one moved in the finish) | clean run of bfa7ca5 (as flow runs, sign-off) |
-| Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | slice 30 of 30 and 18 of 20 (survivor 96 proved equivalent by `make wave-dispatch`; survivor 99 proved equivalent by `make compactor-group`); top 30 of 30 and 19 of 20 (survivor 93, proved equivalent by `make fill-bypass`) | clean run of bfa7ca5 (as base: mutant runs of the bench of 0e1d424; final: slice and top sign-off runs 5) |
+| Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20 (survivor 96, as in the final slice, also in the rebuilt slice's sign-off at 7340714); top 30 of 30 and 20 of 20 (mended RTL at 7340714, `make function-top`; its draw first left survivor 109, which the bench's empty-epoch case now kills) | slice 30 of 30 and 18 of 20 (survivor 96 proved equivalent by `make wave-dispatch`; survivor 99 proved equivalent by `make compactor-group`); top 30 of 30 and 19 of 20 (survivor 93, proved equivalent by `make fill-bypass`) | base top: `make function-top` at 7340714; otherwise clean run of bfa7ca5 (as base: mutant runs of the bench of 0e1d424; final: slice and top sign-off runs 5) |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | clean run of bfa7ca5 (as sign-off runs) |
 
 The base slice's sign-off on this machine, at commit 7340714, repeats every base slice figure of the table (its record check passes against `runs/signoff.csv`). The clean run's sign-off reports repeat every figure of the rows whose source names a per-level run, apart from the RTL simulation time (`runs/release.rst`, Figures against the per-level runs). The four-state reset check (`make xcheck`) passed on the RTL of both revisions in the clean run. `.ci/run` passed on a fresh clone of commit 9a93d60 with an empty environment and home folder: `ci: 0 of 11 steps failed` in 14.9 minutes, with `make formal` (three proofs) and `make lock-order` among the steps. `.ci/run` passed again on a fresh clone of 4f725ad, which holds trial L's clock tree: `ci: 0 of 11 steps failed` in 10.5 minutes. On a fresh clone of 04c9b6f, the fabric reset mend, it gave `ci: 0 of 11 steps failed` in 26.3 minutes, on a machine that was also routing the base slice.
