@@ -204,7 +204,7 @@ $$($(3)_RESULTS)/5_2_route.odb: $$($(3)_BUILD)/stamps/route.hash
 # The final top starts it with repeaters for its far clock loads.
 $$($(3)_BUILD)/stamps/eco.hash: $$($(3)_RESULTS)/5_2_route.odb flow-always
 	@$$(call stamp,$$($(3)_CONFIG),LIBRARIES|CLOCK TREE|ECO,$$($(3)_RESULTS)/5_2_route.odb $$(FLOW_DIR)/scripts/routed_eco.tcl \
-	  $$(if $$(FLOW_FINAL),$$(wildcard $$(FLOW_DIR)/$(2)/clock_repeaters.tcl)))
+	  $$(wildcard $$(FLOW_DIR)/$(2)/eco_capacity.tcl) $$(if $$(FLOW_FINAL),$$(wildcard $$(FLOW_DIR)/$(2)/clock_repeaters.tcl)))
 
 $$($(3)_RESULTS)/5_route.odb: $$($(3)_BUILD)/stamps/eco.hash
 	$$(call level_lock,$(2)) $$(call orfs,$(2)) do-5_3_fillcell do-5_route do-5_route.sdc
@@ -297,7 +297,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_BUILD)/stamps/synth.hash
 $(TOP_BUILD)/stamps/floorplan.hash: $(TOP_RESULTS)/1_synth.odb flow-always
 	@$(call stamp,$(TOP_CONFIG),LIBRARIES|FLOORPLAN,$(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc \
 	  $(FLOW_DIR)/scripts/scan_swap.tcl $(strip $(filter-out %/mesh_resistance.tcl %/long_wires.tcl %/after_clock_tree.tcl %/port_registers.tcl \
-  %/clock_repeaters.tcl %/finish_swaps.tcl %/route_repair.tcl,$(sort $(wildcard $(FLOW_DIR)/vrs_top/*.tcl))) $(call level_frozen,vrs_top)))
+  %/clock_repeaters.tcl %/finish_swaps.tcl %/route_repair.tcl %/eco_capacity.tcl,$(sort $(wildcard $(FLOW_DIR)/vrs_top/*.tcl))) $(call level_frozen,vrs_top)))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan.hash
 	$(call orfs,vrs_top) do-floorplan

@@ -136,8 +136,10 @@ export ADDITIONAL_GDS = $(VRS_ROOT)/build/vrs_slice/$(FLOW_VARIANT)/results/6_fi
 
 # ECO
 # The last repairs run on the routed database, with extracted parasitics at
-# both corners, before the fill.
-export PRE_FILLCELL_TCL = $(VRS_FLOW)/scripts/routed_eco.tcl
+# both corners, before the fill, and the nets that they change are routed on
+# the layers' full capacity (flow/vrs_top/eco_capacity.tcl).
+export PRE_FILLCELL_TCL = $(VRS_FLOW)/vrs_top/eco_capacity.tcl
+export VRS_ECO_STEPS = $(VRS_FLOW)/scripts/routed_eco.tcl
 
 # With the slice's margins the rerouted top kept one fetch bus buffer at
 # 329 ps against the 320 ps slew limit, and the enables of two dispatch clock

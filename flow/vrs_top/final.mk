@@ -13,7 +13,7 @@ export VERILOG_FILES = $(addprefix $(VRS_ROOT)/build/final/,$(shell python3 -c \
 # parent clock net, which no repair touches. The ECO now starts by giving
 # clock loads over the target a repeater (flow/vrs_top/clock_repeaters.tcl).
 # The target keeps the ECO's 30 ps slew margin.
-export PRE_FILLCELL_TCL = $(VRS_FLOW)/vrs_top/clock_repeaters.tcl
+export VRS_ECO_STEPS = $(VRS_FLOW)/vrs_top/clock_repeaters.tcl
 export VRS_CLOCK_SLEW_TARGET = 290
 
 # FINISH
