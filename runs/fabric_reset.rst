@@ -29,6 +29,47 @@ Cases
   data a random word) and with it still driving. The open wave must close
   after 64 to 200 cycles and WAVE_TIMEOUT must read 64 afterwards.
 
+- ``+test=ahb`` also runs three further sweeps of the same cases. Edge 0 is
+  the last edge before the fall.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Sweep
+       - Clocks and core
+       - Kinds
+       - Edges
+       - Cases
+     * - At the fall
+       - ``hclk`` 2.5 ns, core idle
+       - all five
+       - -2 to 0 in both master modes, LOOKUPS also -6 to -3
+       - 38
+     * - Other ratio
+       - ``hclk`` 3.302 ns against ``clk`` 1.25 ns, core idle
+       - write, STATUS, LOOKUPS
+       - those of the first two sweeps
+       - 68
+     * - Busy core
+       - ``hclk`` 2.5 ns, draws on streams 0 to 2
+       - write, LOOKUPS
+       - those of the first two sweeps
+       - 48
+
+  In the sweep at the fall a transfer to the other slave just before the
+  one under test gives HREADY, and a running master follows with
+  WAVE_TIMEOUT reads up to edge 1. A data phase that meets edge 1 is
+  abandoned: it must end with OKAY at edge 1 or at edge 12, once
+  ``ahb_hreadyout`` has risen, and a write must have no effect. One that
+  ends by edge 0 completes as usual. Afterwards WAVE_TIMEOUT must read 64,
+  MISSES 0, and the core must close waves after 64 cycles, or after the
+  written value only where the write completed. At 3.302 ns the ``hclk``
+  edges step through the core cycle 2 ps at a time. In the busy sweep the
+  probes use slices 3 to 7, a probe's wave may leave up to 12 cycles late
+  (one round-robin pass for each busy slice at each cluster), and a
+  LOOKUPS snapshot must lie between the bench's count when the read was
+  sampled, less 1,024 lookups on their way, and its count at completion.
+
 The monitor's check that ``ahb_hreadyout`` is 1 at the fourth edge after the
 rise is skipped while a transfer sampled in the reset still waits, since a
 waiting WAVE_TIMEOUT write or LOOKUPS read takes its own wait states there
@@ -119,7 +160,47 @@ The base top was laid out again with the mend on release 1.0's top flow up
 to global route: overflow 0, setup +1.8 ps and hold -24.8 ps at the flow's
 estimate before the routed ECO (a slice output into the error counter),
 and 8,842 hold buffers after the tree against 9,217 in release 1.0 (run I).
-Its detailed route, ECO, finish and sign-off have not run to completion.
+Its detailed route ended with 0 markers after 107 minutes at 8 threads,
+with 28 iterations on its last stubborn tiles.
+
+The routed ECO then stopped in its incremental global route::
+
+    worst slack max -28.0
+    worst slack min -18.4
+    [INFO RSZ-0032] Inserted 760 hold buffers.
+    [INFO FLW-1041] ECO: 34606 nets routed again.
+    [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 0%
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The routed wires had moved hold by about 18 ps from the tree's estimate, as
+in release 1.0 (27.4 ps there, 314 buffers), but 157 of this run's buffers
+stand in a 40 by 20 um window over slice 5's pin edge, at its inputs. We
+ran the ECO again on the same routed database, up to its global route, with
+congestion allowed and the overflow written out. It was one GCell at (169.9,
+89.5) um with an M2 capacity of one track against a demand of two, which is
+what the floorplan's 25% layer adjustment leaves there over the slice's
+edge. The trials:
+
+.. list-table:: Incremental global route of the ECO, 1,622 changed nets
+   :header-rows: 1
+
+   * - Layer adjustment
+     - Overflow
+   * - 25% on every layer (as built)
+     - 1 (M2)
+   * - 15% on M2, 25% on the others
+     - 1 (M2)
+   * - 0% on M2, 25% on the others
+     - 1 (M2)
+   * - 0% on every layer
+     - 0
+
+The top's ECO now runs behind ``flow/vrs_top/eco_capacity.tcl``, which
+sets every layer's adjustment to 0% for the ECO's session and then runs the
+level's ECO steps. Only the changed nets take new guides. The detailed
+route that follows routes every net again and must end with no marker,
+which the sign-off reads. The slices keep their ECO as it was, so their
+stamps do not change.
 
 The top's mutant check on the mended RTL (``make function-top``) first
 left survivor 109, ``rtl/vrs_steer.sv:136: 'epoch_used && !epoch_step'
