@@ -202,6 +202,38 @@ route that follows routes every net again and must end with no marker,
 which the sign-off reads. The slices keep their ECO as it was, so their
 stamps do not change.
 
+With the hook (commit 054ea54) the ECO inserted the same 760 hold buffers
+(worst hold +15.0 ps in its own timing), and its detailed route ended with 0
+markers in 99 minutes at 8 threads (peak 40.4 GB), after 21 iterations on
+stubborn tiles. The finish and GDS followed. ``make signoff-top`` at commit 9230327 then failed on two items::
+
+    FAIL  electrical   11 of 13 items passed
+          fail slew/func/SS: 3 pins over; worst u_dispatch.g_cluster[3].u_skid_gate.u_icg/SE
+          0.3684 ns (at most 0.32), u_dispatch.g_cluster[1].u_skid_gate.u_icg/SE 0.3642 ns (at most 0.32)
+    FAIL  slack        29 of 30 items passed
+          fail setup/func/SS: -0.01278 ns (at least 0), disp_ready[0] to _29447_/D;
+          6 of 15823 endpoints miss, by 0.0355 ns in all
+
+- The setup path runs from ``disp_ready[0]`` through an OR2 with 26 loads
+  and a BUFx10 with 68 to an RVT OA211x2 of 161 ps and the capture
+  register of cluster 0's output gate. It is the path that the release
+  closed by the ECO's setup repair, on another cluster.
+- The slew misses are the scan enable net ``net11970``. Its driver feeds 28
+  SE pins of port and counter registers near (315, 125) um and the SE pins
+  of the skid clock gates of clusters 1 and 3 at x = 413 um, about 100 um
+  away. The ECO's repair met its slew target of 290 ps on the wires before
+  the reroute, and the reroute lengthened the net. The final top of release
+  1.0 read 320.3 ps on the same pins in its sign-off run 2.
+
+A session of the final top's finish swaps (``flow/vrs_top/finish_swaps.tcl``
+with ``VRS_VT_SETUP_MARGIN=5``, ``VRS_VT_SLEW_TARGET=315`` and
+``VRS_SLICE_CLOCK_EARLY=30``) on this routed base top, with nothing written
+back, read setup -4.7 ps on its own extraction, then +16.4 ps after 13
+threshold swaps, and slowed two buffers of slice 3's clock path (its pin was
+33.4 ps before the slices' mean at SS). The slew swap took the net's driver
+to SLVT and left the SE pins at 338.6 and 334.0 ps, still over the limit,
+so the net needs a repeater or a stronger driver, which a swap cannot give.
+
 The top's mutant check on the mended RTL (``make function-top``) first
 left survivor 109, ``rtl/vrs_steer.sv:136: 'epoch_used && !epoch_step'
 stuck at 1``, out of a draw that the new expressions had moved: 30 of 30
@@ -212,6 +244,14 @@ that case on every slice (commit 7340714), which fails with the mutant
 applied by hand (``channel 4: vertex 0 names slot 128, filled before its
 group began``), and the check at 7340714 gives 30 of 30 and 20 of 20.
 
-Not run here: gate-level simulation of the mended top's own netlists, and the new cases at another clock ratio (the core
-is idle during the sweep, and the clocks keep their 2:1 ratio). A transfer
-sampled at the edge just before the fall is not a case of its own.
+``make flat-timing`` on this layout reads the same setup miss in func at SS
+(-12.8 ps) and passes in func at FF (hold +2.8 ps, boundary skew at most
+52.0 ps, slice 3, against 62.5 ps) and in shift at both corners. ``make
+scan-top`` passes on its 36 chains (44,308 scan flops) and ``make
+levels-check`` passes (top 20.0% utilization, SLVT 5.0%).
+
+Not run here: the three sweeps of commit 9230327 at gate level (the base
+slice's sign-off at 7340714 predates them), and any layout of the final
+revision with the mend. The final slice's flow reached global route (setup
++12.3 ps, hold +8.0 ps in the flow's estimate) before its detailed route
+was stopped to leave the memory to the base top's ECO.

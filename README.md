@@ -32,25 +32,37 @@ first `hclk` edge after it falls, and an address phase sampled in the reset
 waits in a register of its own and is taken when the fabric opens. New bench
 cases (70 resets around transfers of five kinds and 48 falls into a held
 write) fail 2 of the bench's 12 runs on the old RTL (base revision) and pass all 12 on the
-new one in both revisions. The mend changes the top's RTL in both
+new one in both revisions. Three more sweeps of those cases (commit
+9230327) sample transfers at the edges just before the fall, at a second
+clock ratio (`hclk` 3.302 ns) and with draws running; all 12 runs pass in
+both revisions on RTL (`signoff run --only bench`, 21.8 s base and 37.9 s
+final against the bench's 40 s). The mend changes the top's RTL in both
 revisions, so both tops must be laid out again. The slices do not change.
 
 State of the mended design (figures from this machine, on the flow of
-commit 7340714, which equals release 1.0's apart from the RTL and bench of the
-mend):
+commit 054ea54, which is release 1.0's apart from the RTL and bench of the
+mend and the top ECO's routing capacity):
 
 - **Base slice: signed off again.** Its RTL and flow are release 1.0's, and
-  it was rebuilt from an empty build folder. `make signoff-slice` gives
-  SIGNOFF PASS (29 checks), with the new bench cases run on its netlists
-  inside the top, and the record check passes against release 1.0's figures
-  (setup +24.3 ps at SS, hold +2.8 ps at FF, 16.893 mW). `make scan-slice`
-  passes on its 4 chains.
-- **Base top: not signed off.** Laid out again with the mend up to global
-  route: overflow 0, setup +1.8 ps at SS in the flow's estimate, 8,842 hold
-  buffers after the tree. Its detailed route, ECO, finish and sign-off, and
-  flat timing, `make scan-top` and `make levels-check` on it, have not run
-  to completion (`signoff/pending`).
-- **Final slice and final top: not rebuilt with the mend.** Their column in
+  it was rebuilt from an empty build folder. `make signoff-slice` at
+  7340714 gives SIGNOFF PASS (29 checks), with the first fabric reset cases
+  run on its netlists inside the top (not the three sweeps of 9230327), and
+  the record check passes against release 1.0's figures (setup +24.3 ps at
+  SS, hold +2.8 ps at FF, 16.893 mW). `make scan-slice` passes on its 4
+  chains.
+- **Base top: laid out again, not signed off.** Global route overflow 0,
+  detailed route and routed ECO 0 markers. Its ECO first stopped on one
+  GCell of overflow in its incremental global route, and now routes the nets
+  that it changes on the layers' full capacity (054ea54). `make signoff-top`
+  at 9230327 fails two items: setup at SS in func is -12.8 ps (TNS -35.5 ps,
+  6 endpoints, from `disp_ready[0]`), and a scan enable net gives 368.4 ps
+  of slew at the SE pins of two dispatch clock gates against 320 ps
+  (`runs/fabric_reset.rst`, `signoff/pending`). `make flat-timing` reads
+  the same setup miss in func at SS. `make scan-top` (36 chains) and `make
+  levels-check` pass on it.
+- **Final slice and final top: not rebuilt with the mend.** The final
+  slice's flow ran to global route (setup +12.3 ps, hold +8.0 ps in the
+  flow's estimate); its detailed route had not finished. Their column in
   the table below is release 1.0's.
 
 **Release 1.0 is commit bfa7ca5.** One `make signoff` from a clean checkout
@@ -135,10 +147,22 @@ Open items:
 - `signoff/pending` lists the mended design's open levels: the base top,
   and the final slice and final top, which are not yet laid out with the
   mend. No item is waived or skipped.
-- Weaknesses of the new bench cases: the core is idle during the sweep of
-  transfers around a fabric reset, the clocks keep their 2:1 ratio, and a
-  transfer sampled at the edge just before the fall is not a case of its
-  own (`runs/fabric_reset.rst`). After power up the slave needs
+- Weaknesses of the fabric reset cases (`runs/fabric_reset.rst`): the
+  busy sweep drives three streams and two access kinds and lets a probe's
+  wave leave up to 12 cycles late, a bound derived from the crossbar's
+  round-robin rather than given by the specification, so a one-cycle error
+  of the core's timeout was missed at 7 of 18 edges when the expected value
+  was broken on purpose. One other clock ratio runs, slower than the
+  specified `hclk`. No fall coincides with an `hclk` edge, and the data of
+  an abandoned read is not checked. The monitor checks only that
+  `ahb_hreadyout` is low from the fourth edge of a reset. The bench's final
+  revision runs take 37.9 s of the 40 s that the sign-off asks for. The
+  Interface specification leaves open the read data and `ahb_hreadyout` of
+  a data phase that ends exactly at the first edge in reset, whether a write
+  completed just before the fall reaches the core before the reset cuts the
+  crossing (the bench accepts both), when the defaults reach the core after
+  the release, and whether counters read 0 after a fabric reset alone until
+  the next LOOKUPS read. After power up the slave needs
   `ahb_hready` at 1 at some edge while `hresetn` is low, or an address phase
   register left from power up may be taken when the fabric opens (Interface
   specification, Resets, and doc/integration.rst). The crossing check takes
