@@ -225,6 +225,12 @@ stubborn tiles. The finish and GDS followed. ``make signoff-top`` at commit 9230
   the reroute, and the reroute lengthened the net. The final top of release
   1.0 read 320.3 ps on the same pins in its sign-off run 2.
 
+The other checks of that run that had ended by the time of this record
+passed: lock, placement, size, structure, design, grid, equiv, parasitics,
+corners, crossings, exceptions, clocks, constrained, sdc, macros, LVS,
+routing, coverage, bench, power, RTL and IR. Its DRC, antenna, gate-level
+simulation, mutant and record checks had not finished.
+
 A session of the final top's finish swaps (``flow/vrs_top/finish_swaps.tcl``
 with ``VRS_VT_SETUP_MARGIN=5``, ``VRS_VT_SLEW_TARGET=315`` and
 ``VRS_SLICE_CLOCK_EARLY=30``) on this routed base top, with nothing written

@@ -57,7 +57,10 @@ mend and the top ECO's routing capacity):
   at 9230327 fails two items: setup at SS in func is -12.8 ps (TNS -35.5 ps,
   6 endpoints, from `disp_ready[0]`), and a scan enable net gives 368.4 ps
   of slew at the SE pins of two dispatch clock gates against 320 ps
-  (`runs/fabric_reset.rst`, `signoff/pending`). `make flat-timing` reads
+  (`runs/fabric_reset.rst`, `signoff/pending`). Its other checks that had
+  ended when this was written passed (among them routing, LVS, clocks,
+  crossings, bench, coverage, power and IR); DRC, antennas, gate-level
+  simulation, mutants and the record had not finished. `make flat-timing` reads
   the same setup miss in func at SS. `make scan-top` (36 chains) and `make
   levels-check` pass on it.
 - **Final slice and final top: not rebuilt with the mend.** The final
