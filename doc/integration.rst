@@ -206,8 +206,11 @@ Resets and test
        the first ``hclk`` edge after it falls, and it is released through a
        two-stage synchronizer. It clears the registers and the fabric side of
        every crossing, and the core keeps running. After power up the bus
-       must show ``ahb_hready`` at 1 at some edge while ``hresetn`` is low,
-       as it does with its master idle in reset.
+       must show ``ahb_hready`` at 1 at some edge while ``hresetn`` is low.
+       A bus whose ``ahb_hready`` during the reset is this slave's own
+       ``ahb_hreadyout`` (a single slave, or a data phase select that is not
+       reset to another slave) does not meet this, because
+       ``ahb_hreadyout`` is 0 in reset.
 
 Both resets may be asserted at any time while both clocks run, and no port
 takes a transfer while the logic behind it is in reset. What each reset does

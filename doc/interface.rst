@@ -694,7 +694,10 @@ hresetn
   that edge with a value written after it. A master that still waits in an
   abandoned data phase sees it end with OKAY once ``ahb_hreadyout`` rises.
 - ``ahb_hready`` must be 1 at some edge while ``hresetn`` is low after power
-  up, as on a bus whose master is idle in reset.
+  up. A bus whose ``ahb_hready`` during the reset is this slave's own
+  ``ahb_hreadyout`` (a single slave, or a data phase select that is not reset
+  to another slave) does not meet this, because ``ahb_hreadyout`` is 0 in
+  reset.
 
 Test mode
 ---------
@@ -729,11 +732,13 @@ resource, or says that the order is free.
        gets its own slot, and the later fill replaces the earlier tag in the
        set. In the base revision the two lookups are in different epochs.
    * - A hit on a block that has completed and is referred to by nothing,
-       while that block is the next to be allocated
+       while that block is the next to be allocated and the cycle's misses
+       could spill into it (its lookups outnumber the open block's free
+       lanes, no block is open, or a close is pending)
      - The block is reserved, so the hit is treated as a miss. The vertex
        gets a slot in the open block or the new one and is dispatched again.
-   * - A hit on a block that has completed and is referred to by nothing, not
-       the next to be allocated
+   * - A hit on a block that has completed and is referred to by nothing, in
+       any other cycle
      - The block is pinned and the lookup takes the cached slot. Nothing is
        dispatched.
    * - Completions from several clusters to one slice in one cycle

@@ -173,10 +173,7 @@ Open items:
   does not verify it.
 - Found while correcting the documents and not changed: the plan's Top units
   and Latency tables give `vrs_prim_out` at most three stages where the RTL
-  has two, and the interface's two rows on a hit on the next block to be
-  allocated say that such a hit is always a miss, while the RTL reserves
-  that block only in cycles where the open block may spill into it (the plan
-  states that condition).
+  has two.
 - The final top's finish mends what its ECO left: a via of the scan enable
   net that the detailed route put too close to a VSS via stack moves along
   its pin (`flow/vrs_top/route_repair.tcl`), and slice 3's clock buffers
