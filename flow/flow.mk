@@ -201,20 +201,21 @@ $$($(3)_RESULTS)/5_2_route.odb: $$($(3)_BUILD)/stamps/route.hash
 	$$(call level_lock,$(2)) $$(call orfs,$(2)) do-5_2_route
 
 # The ECO runs on the routed database ahead of the fill, as its first step.
-# The final top starts it with repeaters for its far clock loads.
+# The base top starts it with repeaters for the far loads of its signal nets,
+# the final top with repeaters for its far clock loads.
 $$($(3)_BUILD)/stamps/eco.hash: $$($(3)_RESULTS)/5_2_route.odb flow-always
 	@$$(call stamp,$$($(3)_CONFIG),LIBRARIES|CLOCK TREE|ECO,$$($(3)_RESULTS)/5_2_route.odb $$(FLOW_DIR)/scripts/routed_eco.tcl \
-	  $$(wildcard $$(FLOW_DIR)/$(2)/eco_capacity.tcl) $$(if $$(FLOW_FINAL),$$(wildcard $$(FLOW_DIR)/$(2)/clock_repeaters.tcl)))
+	  $$(wildcard $$(FLOW_DIR)/$(2)/eco_capacity.tcl) $$(if $$(FLOW_FINAL),$$(wildcard $$(FLOW_DIR)/$(2)/clock_repeaters.tcl),$$(wildcard $$(FLOW_DIR)/$(2)/far_loads.tcl)))
 
 $$($(3)_RESULTS)/5_route.odb: $$($(3)_BUILD)/stamps/eco.hash
 	$$(call level_lock,$(2)) $$(call orfs,$(2)) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# In the final revision the finish can close the last setup misses by
-# threshold swaps (VRS_VT_SETUP_MARGIN in the level's final.mk), and the final
-# top its last slew misses the same way.
+# In the final revision and at the top the finish can close the last setup
+# misses by threshold swaps (VRS_VT_SETUP_MARGIN), and the top its last slew
+# misses the same way.
 $$($(3)_BUILD)/stamps/final.hash: $$($(3)_RESULTS)/5_route.odb flow-always
 	@$$(call stamp,$$($(3)_CONFIG),LIBRARIES|FINISH,$$($(3)_RESULTS)/5_route.odb $$($(3)_RESULTS)/5_route.sdc \
-	  $$(wildcard $$(FLOW_DIR)/$(2)/mesh_resistance.tcl) $$(if $$(FLOW_FINAL),$$(FLOW_DIR)/scripts/vt_swap.tcl $$(FLOW_DIR)/scripts/extract_routed.tcl \
+	  $$(wildcard $$(FLOW_DIR)/$(2)/mesh_resistance.tcl) $$(if $$(or $$(FLOW_FINAL),$$(filter vrs_top,$(2))),$$(FLOW_DIR)/scripts/vt_swap.tcl $$(FLOW_DIR)/scripts/extract_routed.tcl \
 	  $$(wildcard $$(FLOW_DIR)/$(2)/finish_swaps.tcl $$(FLOW_DIR)/$(2)/route_repair.tcl)))
 
 $$($(3)_RESULTS)/6_final.gds: $$($(3)_BUILD)/stamps/final.hash
@@ -297,7 +298,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_BUILD)/stamps/synth.hash
 $(TOP_BUILD)/stamps/floorplan.hash: $(TOP_RESULTS)/1_synth.odb flow-always
 	@$(call stamp,$(TOP_CONFIG),LIBRARIES|FLOORPLAN,$(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc \
 	  $(FLOW_DIR)/scripts/scan_swap.tcl $(strip $(filter-out %/mesh_resistance.tcl %/long_wires.tcl %/after_clock_tree.tcl %/port_registers.tcl \
-  %/clock_repeaters.tcl %/finish_swaps.tcl %/route_repair.tcl %/eco_capacity.tcl,$(sort $(wildcard $(FLOW_DIR)/vrs_top/*.tcl))) $(call level_frozen,vrs_top)))
+  %/clock_repeaters.tcl %/finish_swaps.tcl %/route_repair.tcl %/eco_capacity.tcl %/far_loads.tcl,$(sort $(wildcard $(FLOW_DIR)/vrs_top/*.tcl))) $(call level_frozen,vrs_top)))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan.hash
 	$(call orfs,vrs_top) do-floorplan

@@ -131,15 +131,31 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # drop analysis.
 export PRE_FINAL_REPORT_TCL = $(VRS_FLOW)/vrs_top/mesh_resistance.tcl
 
+# Setup misses left after the ECO's reroute are closed by threshold swaps on
+# the routed database, as in the final slice (flow/scripts/vt_swap.tcl). Then
+# early slice clock pins and the drivers of loads over the slew target take
+# other flavours, and vias too close to a supply via stack move along their
+# pins (flow/vrs_top/finish_swaps.tcl and route_repair.tcl).
+export VRS_VT_SETUP_MARGIN = 5
+export VRS_VT_SLEW_TARGET = 315
+export POST_DENSITY_FILL_TCL = $(VRS_FLOW)/vrs_top/finish_swaps.tcl
+# A slice pin that arrives more than this before the slices' mean at SS has
+# its clock buffers slowed. At SS the flat boundary skew of a slice is about
+# 30 ps plus its pin's lag (final top sign-off run 3), so 30 ps keeps it near
+# 60 ps at worst against the bound of 62.5 ps.
+export VRS_SLICE_CLOCK_EARLY = 30
+
 # The slices' layout comes from the slice's own GDS.
 export ADDITIONAL_GDS = $(VRS_ROOT)/build/vrs_slice/$(FLOW_VARIANT)/results/6_final.gds
 
 # ECO
 # The last repairs run on the routed database, with extracted parasitics at
 # both corners, before the fill, and the nets that they change are routed on
-# the layers' full capacity (flow/vrs_top/eco_capacity.tcl).
+# the layers' full capacity (flow/vrs_top/eco_capacity.tcl). They start with
+# repeaters on the far loads of signal nets that repair leaves over the slew
+# target (flow/vrs_top/far_loads.tcl).
 export PRE_FILLCELL_TCL = $(VRS_FLOW)/vrs_top/eco_capacity.tcl
-export VRS_ECO_STEPS = $(VRS_FLOW)/scripts/routed_eco.tcl
+export VRS_ECO_STEPS = $(VRS_FLOW)/vrs_top/far_loads.tcl
 
 # With the slice's margins the rerouted top kept one fetch bus buffer at
 # 329 ps against the 320 ps slew limit, and the enables of two dispatch clock

@@ -16,21 +16,6 @@ export VERILOG_FILES = $(addprefix $(VRS_ROOT)/build/final/,$(shell python3 -c \
 export VRS_ECO_STEPS = $(VRS_FLOW)/vrs_top/clock_repeaters.tcl
 export VRS_CLOCK_SLEW_TARGET = 290
 
-# FINISH
-# Setup misses left after the ECO's reroute are closed by threshold swaps on
-# the routed database, as in the final slice (flow/scripts/vt_swap.tcl). Then
-# early slice clock pins and the drivers of loads over the slew target take
-# other flavours, and vias too close to a supply via stack move along their
-# pins (flow/vrs_top/finish_swaps.tcl and route_repair.tcl).
-export VRS_VT_SETUP_MARGIN = 5
-export VRS_VT_SLEW_TARGET = 315
-export POST_DENSITY_FILL_TCL = $(VRS_FLOW)/vrs_top/finish_swaps.tcl
-# A slice pin that arrives more than this before the slices' mean at SS has
-# its clock buffers slowed. At SS the flat boundary skew of a slice is about
-# 30 ps plus its pin's lag (sign-off run 3), so 30 ps keeps it near 60 ps at
-# worst against the bound of 62.5 ps.
-export VRS_SLICE_CLOCK_EARLY = 30
-
 # FLOORPLAN
 # The final revision is built in the base's floorplan. The outline, the pins
 # and the slices' places are read from the base's routed database by the
