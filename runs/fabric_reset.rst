@@ -221,9 +221,8 @@ stubborn tiles. The finish and GDS followed. ``make signoff-top`` at commit 9230
 - The slew misses are the scan enable net ``net11970``. Its driver feeds 28
   SE pins of port and counter registers near (315, 125) um and the SE pins
   of the skid clock gates of clusters 1 and 3 at x = 413 um, about 100 um
-  away. The ECO's repair met its slew target of 290 ps on the wires before
-  the reroute, and the reroute lengthened the net. The final top of release
-  1.0 read 320.3 ps on the same pins in its sign-off run 2.
+  away. The final top of release 1.0 read 320.3 ps on the same pins in its
+  sign-off run 2.
 
 The other checks of that run that had ended by the time of this record
 passed: lock, placement, size, structure, design, grid, equiv, parasitics,
@@ -255,6 +254,26 @@ group began``), and the check at 7340714 gives 30 of 30 and 20 of 20.
 52.0 ps, slice 3, against 62.5 ps) and in shift at both corners. ``make
 scan-top`` passes on its 36 chains (44,308 scan flops) and ``make
 levels-check`` passes (top 20.0% utilization, SLVT 5.0%).
+
+An extraction of the routed database before the ECO already gives those SE
+pins 364.3 ps at SS, and the net's wire is almost the same before and after
+the ECO's reroute (M2 16.4, M3 57.2, M4 99.3 um before; 19.2, 55.6, 96.8 um
+after). The ECO's repair found 112 slew violations and repaired 111 nets: it
+judges a net by its own wire estimate, and it left this one. Commit 42acec8
+makes ``flow/vrs_top/far_loads.tcl`` the base top's first ECO step. It
+repairs, and every signal net still over the ECO's target of 290 ps gets a
+repeater midway between its driver and the loads over the target that stand
+more than half as far away as the farthest. The same commit gives the base
+top the final top's finish swaps. The ECO run on it placed 7 repeaters::
+
+    [INFO FLW-1088] net11970: 3 loads up to 364.3 ps over 290.0 ps, repeater BUFx3_ASAP7_75t_L at (360.8, 121.0) um.
+    [INFO FLW-1089] Far signal loads: 7 repeaters.
+    [INFO RSZ-0032] Inserted 820 hold buffers.
+    [INFO FLW-1041] ECO: 34497 nets routed again.
+
+Its detailed route ended with 0 markers after 35 iterations on stubborn
+tiles, in 2 h 15 min at 8 threads (peak 44.2 GB). The finish, sign-off and
+flat timing of that database have not run.
 
 Not run here: the three sweeps of commit 9230327 at gate level (the base
 slice's sign-off at 7340714 predates them), and any layout of the final

@@ -47,3 +47,4 @@ top_signoff_trial_L,vrs_top,base,"6_final of trial L (commit 47e6412 flow); sign
 slice_rebuilt_mend,vrs_slice,base,"6_final rebuilt from an empty build folder on the flow of 7340714; sign-off SIGNOFF PASS, 29 checks, with the fabric reset bench cases",24.3,0,2.8,not recorded,0,0,4464.4,48.2,fabric_reset.rst
 top_grt_mend,vrs_top,base,"5_1_grt of the fabric reset mend on the flow of 7340714 (release 1.0's); 8,842 hold buffers after the tree; flow's estimate",1.8,0,-24.8,not recorded,0,not routed,not recorded,not recorded,fabric_reset.rst
 top_signoff_mend,vrs_top,base,"6_final of the fabric reset mend on the flow of 054ea54, ECO on the layers' full capacity; make signoff-top at 9230327: SIGNOFF FAIL on slack and slew (368.4 ps at two clock gate SE pins); flat hold +2.8 ps at FF",-12.8,-35.5,not recorded,not recorded,0,not recorded,5173.6,20.0,fabric_reset.rst
+top_eco_far_loads,vrs_top,base,"5_route of the flow of 42acec8: routed ECO with 7 far-load repeaters and 820 hold buffers, 0 markers; ECO estimate setup +12.5 ps before repair; finish and sign-off not run",not recorded,not recorded,not recorded,not recorded,0,0,not recorded,not recorded,fabric_reset.rst

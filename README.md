@@ -62,7 +62,11 @@ mend and the top ECO's routing capacity):
   crossings, bench, coverage, power and IR); DRC, antennas, gate-level
   simulation, mutants and the record had not finished. `make flat-timing` reads
   the same setup miss in func at SS. `make scan-top` (36 chains) and `make
-  levels-check` pass on it.
+  levels-check` pass on it. The slew miss was already on the routed wires
+  before the ECO, whose repair left that one net. Commit 42acec8 adds a
+  first ECO step that puts a repeater on the far loads of such nets and
+  gives the base top the final top's finish swaps. The ECO on it ended with
+  0 markers; its finish and sign-off have not run.
 - **Final slice and final top: not rebuilt with the mend.** The final
   slice's flow ran to global route (setup +12.3 ps, hold +8.0 ps in the
   flow's estimate); its detailed route had not finished. Their column in
