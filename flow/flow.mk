@@ -202,10 +202,11 @@ $$($(3)_RESULTS)/5_2_route.odb: $$($(3)_BUILD)/stamps/route.hash
 
 # The ECO runs on the routed database ahead of the fill, as its first step.
 # The base top starts it with repeaters for the far loads of its signal nets,
-# the final top with repeaters for its far clock loads.
+# the final top with repeaters for its far clock loads and then its signal
+# nets.
 $$($(3)_BUILD)/stamps/eco.hash: $$($(3)_RESULTS)/5_2_route.odb flow-always
 	@$$(call stamp,$$($(3)_CONFIG),LIBRARIES|CLOCK TREE|ECO,$$($(3)_RESULTS)/5_2_route.odb $$(FLOW_DIR)/scripts/routed_eco.tcl \
-	  $$(wildcard $$(FLOW_DIR)/$(2)/eco_capacity.tcl) $$(if $$(FLOW_FINAL),$$(wildcard $$(FLOW_DIR)/$(2)/clock_repeaters.tcl),$$(wildcard $$(FLOW_DIR)/$(2)/far_loads.tcl)))
+	  $$(wildcard $$(FLOW_DIR)/$(2)/eco_capacity.tcl) $$(if $$(FLOW_FINAL),$$(wildcard $$(FLOW_DIR)/$(2)/clock_repeaters.tcl)) $$(wildcard $$(FLOW_DIR)/$(2)/far_loads.tcl))
 
 $$($(3)_RESULTS)/5_route.odb: $$($(3)_BUILD)/stamps/eco.hash
 	$$(call level_lock,$(2)) $$(call orfs,$(2)) do-5_3_fillcell do-5_route do-5_route.sdc

@@ -108,4 +108,10 @@ foreach inst $locked {
 }
 global_route -end_incremental
 
-source $::env(VRS_FLOW)/scripts/routed_eco.tcl
+# FAR SIGNAL LOADS
+# The signal nets then take the base top's far-load step, which ends with the
+# routed ECO. That step reads the parasitics of the database on disk again, so
+# each clock net split above keeps its old wire and warns (STA-1651) until the
+# routed ECO extracts the session's wires. The step times only signal nets,
+# whose wires the clock repeaters leave as they were.
+source $::env(VRS_FLOW)/vrs_top/far_loads.tcl

@@ -11,8 +11,9 @@ export VERILOG_FILES = $(addprefix $(VRS_ROOT)/build/final/,$(shell python3 -c \
 # Sign-off run 1 of the final top read a slew of 324 ps at SS against the
 # 320 ps limit on two near leaf buffers, 175 um from the driver of their
 # parent clock net, which no repair touches. The ECO now starts by giving
-# clock loads over the target a repeater (flow/vrs_top/clock_repeaters.tcl).
-# The target keeps the ECO's 30 ps slew margin.
+# clock loads over the target a repeater (flow/vrs_top/clock_repeaters.tcl),
+# and then takes the base top's repeaters for far signal loads. The target
+# keeps the ECO's 30 ps slew margin.
 export VRS_ECO_STEPS = $(VRS_FLOW)/vrs_top/clock_repeaters.tcl
 export VRS_CLOCK_SLEW_TARGET = 290
 
