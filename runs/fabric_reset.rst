@@ -272,11 +272,92 @@ top the final top's finish swaps. The ECO run on it placed 7 repeaters::
     [INFO FLW-1041] ECO: 34497 nets routed again.
 
 Its detailed route ended with 0 markers after 35 iterations on stubborn
-tiles, in 2 h 15 min at 8 threads (peak 44.2 GB). The finish, sign-off and
-flat timing of that database have not run.
+tiles, in 2 h 15 min at 8 threads (peak 44.2 GB).
 
-Not run here: the three sweeps of commit 9230327 at gate level (the base
-slice's sign-off at 7340714 predates them), and any layout of the final
-revision with the mend. The final slice's flow reached global route (setup
-+12.3 ps, hold +8.0 ps in the flow's estimate) before its detailed route
-was stopped to leave the memory to the base top's ECO.
+The finish (commit 42acec8) read setup -11.7 ps on its own extraction and
+closed it by threshold swaps, then slowed two buffers of slice 3's clock
+path. No load was over the slew swap's target of 315 ps, and no via needed
+to move::
+
+    [INFO FLW-1052] VT swap: 42 cells in all, setup 14.1 ps, hold 6.4 ps, 1734 SLVT cells.
+    [INFO FLW-1071] u_slice3/clk: u_slice3_clock_delay_113783 to BUFx4_ASAP7_75t_R, pin 33.1 ps before the slices' mean.
+    [INFO FLW-1071] u_slice3/clk: clock_trunk_3 to BUFx12f_ASAP7_75t_R, pin 21.6 ps before the slices' mean.
+    [INFO FLW-1084] Supply via clearance: 0 vias moved.
+
+``make signoff-top`` on it (sign-off run 5 of the mend) passed every check
+but the record::
+
+    FAIL  record       16 of 17 items passed, 0 s
+            fail excepted_endpoints: 302, recorded as 188 (within 0.02)
+
+The mend puts the ``hresetn`` pin into the reset of every fabric register,
+so the pin's ``set_max_delay`` of the SDC now ends at 114 more registers.
+The number of exceptions (16) is unchanged. ``signoff run --only exceptions
+--record`` renewed that figure in ``runs/signoff.csv``, and sign-off run 6,
+on the same database, gave SIGNOFF PASS::
+
+    PASS  slack        30 of 30 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS vrs_top-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table:: Base top of the mend, before and after the far-load ECO
+   :header-rows: 1
+
+   * - Figure
+     - Run 4 (flow of 054ea54)
+     - Run 6 (flow of 42acec8)
+   * - Setup at SS, func
+     - -12.8 ps
+     - +5.8 ps
+   * - Hold at FF, func
+     - passed, figure not recorded
+     - +6.4 ps
+   * - Worst slew at SS (limit 320 ps)
+     - 368.4 ps
+     - 285.0 ps
+   * - Router markers, DRC deck
+     - 0, not finished
+     - 0, 0 in the 251 windows judged
+   * - Cell area
+     - 5,173.6 um2
+     - 5,178.7 um2
+   * - Power, workload
+     - not recorded
+     - 143.84 mW (estimate, slices by their own run)
+
+The worst slew of the design is now 285 ps at SS, at the SE pin of cluster
+0's skid gate, and the worst setup path at SS starts at ``disp_ready[2]``
+(+5.8 ps).
+
+``make flat-timing`` on run 6's databases passes in both modes: setup +5.8
+ps in func at SS and +912.8 ps in shift, hold +1.4 ps at FF in both, and
+the largest difference in mean clock arrival across a slice boundary is 39.4
+ps at SS (slice 2) against 62.5 ps. ``make scan-top`` passes on its 36
+chains (44,308 scan flops) and ``make levels-check`` passes (top 20.1%
+utilization, SLVT 5.0% of the top's cells and 11.3% of the chip's).
+
+The gate-level check of run 6 ran every bench test on the top's netlist,
+the ``ahb`` and ``resets`` runs with the sweeps of commit 9230327 among them.
+The base slice's own sign-off at 7340714 predates those sweeps, so they have
+not run on the slice's netlist.
+
+The final slice was laid out again on the same flow (its RTL does not
+change with the mend). Its detailed route ended with 0 markers in 2 h 32
+min, and its ECO inserted 278 hold buffers and routed with 0 markers in 2 h
+41 min (peak 15.3 GB). The finish took 57 cells to a faster flavour::
+
+    [INFO FLW-1052] VT swap: 57 cells in all, setup 11.3 ps, hold 1.2 ps, 6073 SLVT cells.
+
+``make signoff-slice REV=final`` gave ``SIGNOFF PASS vrs_slice-final: 30
+passed`` with setup +11.3 ps at SS, hold +1.2 ps at FF, IR drop 0.56% on
+VDD and 0.79% on VSS, and the frozen outline, pins and pin order unchanged.
+Its record check passed against release 1.0's figures. ``make scan-slice
+REV=final`` passes on its 4 chains (4,842 scan flops).
+
+The final top then ran to global route on the flow of commit c833e01, in
+which its ECO takes the far-load step after its clock repeaters. Overflow
+is 0, and the flow's estimate before the routed ECO gives setup -23.8 ps
+(TNS -47.7 ps) with 8,150 hold buffers after the tree. Its detailed route,
+ECO, finish and sign-off have not finished.

@@ -48,3 +48,6 @@ slice_rebuilt_mend,vrs_slice,base,"6_final rebuilt from an empty build folder on
 top_grt_mend,vrs_top,base,"5_1_grt of the fabric reset mend on the flow of 7340714 (release 1.0's); 8,842 hold buffers after the tree; flow's estimate",1.8,0,-24.8,not recorded,0,not routed,not recorded,not recorded,fabric_reset.rst
 top_signoff_mend,vrs_top,base,"6_final of the fabric reset mend on the flow of 054ea54, ECO on the layers' full capacity; make signoff-top at 9230327: SIGNOFF FAIL on slack and slew (368.4 ps at two clock gate SE pins); flat hold +2.8 ps at FF",-12.8,-35.5,not recorded,not recorded,0,not recorded,5173.6,20.0,fabric_reset.rst
 top_eco_far_loads,vrs_top,base,"5_route of the flow of 42acec8: routed ECO with 7 far-load repeaters and 820 hold buffers, 0 markers; ECO estimate setup +12.5 ps before repair; finish and sign-off not run",not recorded,not recorded,not recorded,not recorded,0,0,not recorded,not recorded,fabric_reset.rst
+top_signoff_far_loads,vrs_top,base,"6_final of the flow of 42acec8 (far-load repeaters in the ECO, finish swaps); make signoff-top at c833e01: sign-off run 5 failed only the record (excepted endpoints 302 against 188), run 6 after --record: SIGNOFF PASS; flat timing, scan and level checks pass",5.8,0,6.4,not recorded,0,0,5178.7,20.1,fabric_reset.rst
+slice_final_mend,vrs_slice,final,"6_final of the flow of 42acec8 on the RTL of the mend (slice RTL unchanged); make signoff-slice REV=final at c833e01: SIGNOFF PASS, 30 checks; scan shift passes",11.3,0,1.2,not recorded,0,0,4633.5,not recorded,fabric_reset.rst
+top_final_grt_mend,vrs_top,final,"5_1_grt of the final top with the mend on the flow of c833e01; 8,150 hold buffers after the tree; flow's estimate",-23.8,-47.7,not recorded,not recorded,0,not routed,not recorded,not recorded,fabric_reset.rst

@@ -32,7 +32,7 @@ vrs_top-base,bench_lookups_per_kcycle,8000
 vrs_top-base,cell_area_um2,5153.45
 vrs_top-base,core_area_um2,116760
 vrs_top-base,die_area_um2,123023
-vrs_top-base,excepted_endpoints,188
+vrs_top-base,excepted_endpoints,302
 vrs_top-base,exceptions,16
 vrs_top-base,hold_slack_ns,0.012886
 vrs_top-base,max_delays_ns,1.25

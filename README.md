@@ -11,14 +11,16 @@ hooks.
 
 ![Routed top with its eight slices](runs/vrs_top_routed.png)
 
-The routed top above (run I of "Closure of the base revision") has its
+The routed top above (the mended base top of sign-off run 6 in "Fabric
+reset at the AHB-Lite port", `make top-routed-image`) has its
 eight slices in two rows around the 41 um spine, which holds the top's own
 cells and wiring. The cluster wiring crosses the rows at the channels between
 slices 0 and 1 and slices 2 and 3.
 
 ## Status
 
-**Not signed off since the fabric reset mend.** Release 1.0 (commit bfa7ca5)
+**The base revision is signed off again after the fabric reset mend. The
+final top is not.** Release 1.0 (commit bfa7ca5)
 is signed off, but its AHB-Lite port had two faults, mended in commit
 04c9b6f (`runs/fabric_reset.rst`):
 
@@ -39,38 +41,36 @@ both revisions on RTL (`signoff run --only bench`, 21.8 s base and 37.9 s
 final against the bench's 40 s). The mend changes the top's RTL in both
 revisions, so both tops must be laid out again. The slices do not change.
 
-State of the mended design (figures from this machine, on the flow of
-commit 054ea54, which is release 1.0's apart from the RTL and bench of the
-mend and the top ECO's routing capacity):
+State of the mended design (figures from this machine):
 
-- **Base slice: signed off again.** Its RTL and flow are release 1.0's, and
-  it was rebuilt from an empty build folder. `make signoff-slice` at
-  7340714 gives SIGNOFF PASS (29 checks), with the first fabric reset cases
-  run on its netlists inside the top (not the three sweeps of 9230327), and
-  the record check passes against release 1.0's figures (setup +24.3 ps at
-  SS, hold +2.8 ps at FF, 16.893 mW). `make scan-slice` passes on its 4
-  chains.
-- **Base top: laid out again, not signed off.** Global route overflow 0,
-  detailed route and routed ECO 0 markers. Its ECO first stopped on one
-  GCell of overflow in its incremental global route, and now routes the nets
-  that it changes on the layers' full capacity (054ea54). `make signoff-top`
-  at 9230327 fails two items: setup at SS in func is -12.8 ps (TNS -35.5 ps,
-  6 endpoints, from `disp_ready[0]`), and a scan enable net gives 368.4 ps
-  of slew at the SE pins of two dispatch clock gates against 320 ps
-  (`runs/fabric_reset.rst`, `signoff/pending`). Its other checks that had
-  ended when this was written passed (among them routing, LVS, clocks,
-  crossings, bench, coverage, power and IR); DRC, antennas, gate-level
-  simulation, mutants and the record had not finished. `make flat-timing` reads
-  the same setup miss in func at SS. `make scan-top` (36 chains) and `make
-  levels-check` pass on it. The slew miss was already on the routed wires
-  before the ECO, whose repair left that one net. Commit 42acec8 adds a
-  first ECO step that puts a repeater on the far loads of such nets and
-  gives the base top the final top's finish swaps. The ECO on it ended with
-  0 markers; its finish and sign-off have not run.
-- **Final slice and final top: not rebuilt with the mend.** The final
-  slice's flow ran to global route (setup +12.3 ps, hold +8.0 ps in the
-  flow's estimate); its detailed route had not finished. Their column in
-  the table below is release 1.0's.
+- **Base slice: signed off.** Its RTL and flow are release 1.0's, and it
+  was rebuilt from an empty build folder. `make signoff-slice` at 7340714
+  gives SIGNOFF PASS (29 checks), with the first fabric reset cases run on
+  its netlists inside the top (not the three sweeps of 9230327), and the
+  record check passes against release 1.0's figures. `make scan-slice`
+  passes on its 4 chains.
+- **Base top: signed off.** It was laid out again on the flow of commit
+  42acec8. Its routed ECO first gives a repeater to the far loads of every
+  signal net that repair leaves over the slew target, and its finish takes
+  the final top's threshold and clock swaps. Global route overflow is 0, and
+  the detailed route and the ECO end with 0 markers. `make signoff-top` at
+  c833e01 gives SIGNOFF PASS (30 checks, sign-off run 6 of the mend), with
+  setup +5.8 ps at SS, hold +6.4 ps at FF and the worst slew at 285.0 ps
+  against 320 ps. The run before it failed only the record check, on the
+  number of excepted endpoints (302 against 188), because the `hresetn` pin
+  now reaches the reset of every fabric register under its `set_max_delay`.
+  `signoff run --only exceptions --record` renewed that figure. `make
+  flat-timing`, `make scan-top` (36 chains) and `make levels-check` pass.
+- **Final slice: signed off.** Its RTL does not change with the mend. It was
+  laid out again on the same flow, and `make signoff-slice REV=final` at
+  c833e01 gives SIGNOFF PASS (30 checks) with the frozen outline, pins and
+  pin order unchanged. `make scan-slice REV=final` passes on its 4 chains.
+- **Final top: not signed off.** It reached global route on the flow of
+  c833e01 with overflow 0 and setup -23.8 ps in the flow's estimate before
+  the routed ECO. Its detailed route, ECO, finish and sign-off have not
+  finished, and `signoff/pending` lists it. From c833e01 its ECO takes the
+  base top's far-load step after its own clock repeaters. That chain has
+  run only on the routed base slice, with the routed ECO left out.
 
 **Release 1.0 is commit bfa7ca5.** One `make signoff` from a clean checkout
 of it, in a clone of its own with an empty build folder, gave SIGNOFF PASS at
@@ -80,11 +80,14 @@ steps failed` (2026-12-26, carried across two working sessions in one clone,
 `runs/release.rst`, Clean-checkout run). `signoff run --release` then passed
 on all four configurations on that run's databases, and `make handoff` and
 `make handoff-check` passed on them for both revisions. `git checkout
-bfa7ca5` rebuilds it. Unless a row says otherwise, the table below gives
-that run's figures, which predate the fabric reset mend; each of its
-sign-off figures equals the per-level sign-off run's (base: slice run 8,
-top run 6 on run I; final: slice and top sign-off runs 5), apart from the
-RTL simulation time.
+bfa7ca5` rebuilds it. The Base column of the table below gives the mended
+base revision's figures from this machine: the base slice's sign-off at
+7340714 and the base top's sign-off run 6, `make flat-timing`, `make
+scan-top` and `make levels-check` at c833e01. The Final column gives the
+clean run of release 1.0, which predates the mend. Each of its sign-off
+figures equals the per-level sign-off run's (final slice and top sign-off
+runs 5), apart from the RTL simulation time. The final slice's sign-off at
+c833e01 repeats each of its final slice figures.
 
 **Release 1.1 (the top's clock and hold power) is deferred.** Its tree trial
 L took the base top's hold buffers after the tree from 9,217 to 2,199, but
@@ -101,37 +104,37 @@ for shift paths, which both levels leave unset, stay.
   clock gate enable (commit 0864390, in release 1.0), and the fabric reset
   mend (04c9b6f). The final revision is `eco/final.patch` on a copy of it
   (`make final-sources`).
-- **Finish scripts of release 1.0's final top.** Its finish moved one via of
-  the scan enable net away from a VSS via stack
+- **Finish scripts.** The finish of release 1.0's final top moved one via
+  of the scan enable net away from a VSS via stack
   (`flow/vrs_top/route_repair.tcl`) and slowed the two clock buffers that
-  brought slice 3's clock early (`flow/vrs_top/finish_swaps.tcl`). Both run
-  in the final top's finish at bfa7ca5 and stay in the flow; whether the new
-  layout needs them is open until it is built.
+  brought slice 3's clock early (`flow/vrs_top/finish_swaps.tcl`). From
+  42acec8 both run in the finish of both tops. In the mended base top no via
+  needed to move, and two of slice 3's clock buffers were slowed.
 
-| Target (specification) | Limit | Base | Final | Source |
+| Target (specification) | Limit | Base (mended) | Final (release 1.0) | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1,250 ps | slice +24.3 ps; top +12.3 ps (`disp_ready[3]`); flat +12.3 ps in func, +826.7 ps in shift | slice +11.3 ps; top +15.0 ps (`disp_ready[3]`); flat +14.0 ps in func, +880.1 ps in shift | clean run of bfa7ca5: sign-off of each level, `make flat-timing` (equal to slice sign-off run 8, top run 6; final: sign-off runs 5) |
-| Hold at FF | 10 ps uncertainty | slice +2.8 ps; top +12.9 ps; flat +2.8 ps in both modes | slice +1.2 ps; top +6.1 ps; flat +1.4 ps in both modes | clean run of bfa7ca5, as above |
-| Fabric clock | 2,500 ps | met | met | clean run of bfa7ca5, top sign-off |
-| Lookups per 1,000 cycles | at least 8,000 | 8,000 | 8,000 | clean run of bfa7ca5 (as bench `test=workload` in each revision's sign-off) |
-| Hit latency | at most 14 cycles | 14 | 14 | clean run of bfa7ca5 (as bench `test=latency`) |
-| Slice utilization | 50% base, about 54% final, routed | 48.2% | 50.0% | `make levels-check` in the clean run of bfa7ca5 |
-| Die area (frozen outline) | slice 11,625 um2, top 125,700 um2 | slice 11,367 um2 (134.08 x 84.78 um); top 123,023 um2 (562.5 x 218.7 um) | slice 11,367 um2, frozen outline, pins and pin order unchanged | clean run of bfa7ca5 (as sign-off goals and frozen check) |
-| Top channels | at most 10 um | 5.98 to 6.03 um between slices, 4.05 to 4.12 um to the die edge | same | clean run of bfa7ca5 (as `make levels-check`) |
-| SLVT share | at most 25% of cells | slice 12.2%, top 4.8%, chip 11.3% | slice 18.5%, top 4.6%, chip 16.9% | clean run of bfa7ca5 (as `make levels-check`) |
-| Slice cells | 25,000 planned, about 27,000 final | 29,691 synthesized, 31,899 placed | 31,559 synthesized (+6.3%), 32,755 routed | clean run of bfa7ca5 (as slice runs, sign-off) |
-| Top cells, own logic | 14,000 planned | 34,558 placed, with 9,531 hold buffers | 34,039 placed, with 8,395 hold buffers after the tree and 843 in the ECO | clean run of bfa7ca5 (as top run I; final top sign-off run 5) |
-| Static IR drop | 0.8% slice, 1.2% top | slice 0.745% (5.2 mV); top 0.56% VDD, 0.52% VSS | slice 0.56% VDD (3.89 mV), 0.79% VSS (5.53 mV); top 0.54% VDD, 0.62% VSS | clean run of bfa7ca5 (as sign-off runs) |
-| Power, workload | none given | slice 16.89 mW; block 143.8 mW (estimate, slices by their own runs) | slice 16.92 mW; block 143.9 mW (estimate) | clean run of bfa7ca5 (as sign-off runs) |
-| Clock balance at port registers | 62.5 ps | top 26.7 ps at SS; slice 29.0 ps; across the slice boundary at most 61.0 ps | top 29.5 ps at SS; slice 44.8 ps; across the slice boundary at most 56.5 ps (slice 0 at FF; slice 3 48.0 ps at SS, 73.5 ps before the finish's clock swaps) | clean run of bfa7ca5 (as sign-off runs, `make flat-timing`) |
-| Clock pin slew at TT | 60 ps | top 33.5 ps; slice under 60 ps | top 29.1 ps; slice 58.6 ps | clean run of bfa7ca5 (as sign-off runs) |
-| Top clock insertion at SS | planned about 740 ps | 748.1 ps target after the tree; 697 ps mean at the port registers after routing | 754.8 ps target after the tree; 711.9 ps mean at the port registers after routing | clean run of bfa7ca5 (as top run I; final top sign-off run 5) |
-| Scan shift | every chain | 4 slice chains and 36 top chains | 4 slice chains and 36 top chains | clean run of bfa7ca5 (as `make scan-slice scan-top`) |
-| Global route overflow, DRC | 0 | slice 0 and 0; top 0 and 0 | slice 0 and 0; top overflow 0, DRC deck 0, router markers 0 (one moved in the finish) | clean run of bfa7ca5 (as flow runs, sign-off) |
-| Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20 (survivor 96, as in the final slice, also in the rebuilt slice's sign-off at 7340714); top 30 of 30 and 20 of 20 (mended RTL at 7340714, `make function-top`; its draw first left survivor 109, which the bench's empty-epoch case now kills) | slice 30 of 30 and 18 of 20 (survivor 96 proved equivalent by `make wave-dispatch`; survivor 99 proved equivalent by `make compactor-group`); top 30 of 30 and 19 of 20 (survivor 93, proved equivalent by `make fill-bypass`) | base top: `make function-top` at 7340714; otherwise clean run of bfa7ca5 (as base: mutant runs of the bench of 0e1d424; final: slice and top sign-off runs 5) |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | clean run of bfa7ca5 (as sign-off runs) |
+| Core clock, setup at SS 0.63 V 100 C | 1,250 ps | slice +24.3 ps; top +5.8 ps (`disp_ready[2]`); flat +5.8 ps in func, +912.8 ps in shift | slice +11.3 ps; top +15.0 ps (`disp_ready[3]`); flat +14.0 ps in func, +880.1 ps in shift | mended base: slice sign-off at 7340714, top sign-off run 6 and `make flat-timing` at c833e01; final: clean run of bfa7ca5 (sign-off runs 5) |
+| Hold at FF | 10 ps uncertainty | slice +2.8 ps; top +6.4 ps; flat +1.4 ps in both modes | slice +1.2 ps; top +6.1 ps; flat +1.4 ps in both modes | mended base: as above; final: clean run of bfa7ca5 |
+| Fabric clock | 2,500 ps | met | met | mended base: top sign-off run 6; final: clean run of bfa7ca5 |
+| Lookups per 1,000 cycles | at least 8,000 | 8,000 | 8,000 | mended base: bench `test=workload` in top sign-off run 6; final: clean run of bfa7ca5 |
+| Hit latency | at most 14 cycles | 14 | 14 | mended base: bench `test=latency` in top sign-off run 6; final: clean run of bfa7ca5 |
+| Slice utilization | 50% base, about 54% final, routed | 48.2% | 50.0% | mended base: `make levels-check` at c833e01; final: clean run of bfa7ca5 |
+| Die area (frozen outline) | slice 11,625 um2, top 125,700 um2 | slice 11,367 um2 (134.08 x 84.78 um); top 123,023 um2 (562.5 x 218.7 um) | slice 11,367 um2, frozen outline, pins and pin order unchanged | mended base: sign-off goals; final: clean run of bfa7ca5 (goals and frozen check), frozen check repeated by the final slice's sign-off at c833e01 |
+| Top channels | at most 10 um | 5.98 to 6.03 um between slices, 4.05 to 4.12 um to the die edge | same | mended base: `make levels-check` at c833e01; final: clean run of bfa7ca5 |
+| SLVT share | at most 25% of cells | slice 12.2%, top 5.0%, chip 11.3% | slice 18.5%, top 4.6%, chip 16.9% | mended base: `make levels-check` at c833e01; final: clean run of bfa7ca5 |
+| Slice cells | 25,000 planned, about 27,000 final | 29,691 synthesized, 31,899 placed | 31,559 synthesized (+6.3%), 32,755 routed | mended base: slice runs at 7340714; final: clean run of bfa7ca5 |
+| Top cells, own logic | 14,000 planned | 34,994 placed, with 8,842 hold buffers after the tree and 820 in the ECO | 34,039 placed, with 8,395 hold buffers after the tree and 843 in the ECO | mended base: `make levels-check` and flow logs at c833e01; final: clean run of bfa7ca5 (final top sign-off run 5) |
+| Static IR drop | 0.8% slice, 1.2% top | slice 0.745% (5.2 mV); top 0.61% VDD, 0.68% VSS | slice 0.56% VDD (3.89 mV), 0.79% VSS (5.53 mV); top 0.54% VDD, 0.62% VSS | mended base: slice sign-off at 7340714, top sign-off run 6; final: clean run of bfa7ca5 |
+| Power, workload | none given | slice 16.89 mW; block 143.8 mW (estimate, slices by their own runs) | slice 16.92 mW; block 143.9 mW (estimate) | mended base: as above; final: clean run of bfa7ca5 |
+| Clock balance at port registers | 62.5 ps | top 38.2 ps at SS; slice 29.0 ps; across the slice boundary at most 39.4 ps (slice 2 at SS) | top 29.5 ps at SS; slice 44.8 ps; across the slice boundary at most 56.5 ps (slice 0 at FF; slice 3 48.0 ps at SS, 73.5 ps before the finish's clock swaps) | mended base: top sign-off run 6, `make flat-timing` at c833e01; final: clean run of bfa7ca5 |
+| Clock pin slew at TT | 60 ps | top 31.6 ps; slice under 60 ps | top 29.1 ps; slice 58.6 ps | mended base: top sign-off run 6, slice sign-off at 7340714; final: clean run of bfa7ca5 |
+| Top clock insertion at SS | planned about 740 ps | 715.4 ps mean at the port registers after routing | 754.8 ps target after the tree; 711.9 ps mean at the port registers after routing | mended base: top sign-off run 6; final: clean run of bfa7ca5 (final top sign-off run 5) |
+| Scan shift | every chain | 4 slice chains and 36 top chains | 4 slice chains and 36 top chains | mended base: `make scan-slice` at 7340714, `make scan-top` at c833e01; final: clean run of bfa7ca5, `make scan-slice REV=final` repeated at c833e01 |
+| Global route overflow, DRC | 0 | slice 0 and 0; top 0 and 0 | slice 0 and 0; top overflow 0, DRC deck 0, router markers 0 (one moved in the finish) | mended base: flow runs and top sign-off run 6; final: clean run of bfa7ca5 |
+| Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20 (survivor 96, as in the final slice, also in the rebuilt slice's sign-off at 7340714); top 30 of 30 and 20 of 20 (top sign-off run 6 at c833e01; on the mended RTL the draw first left survivor 109, which the bench's empty-epoch case now kills) | slice 30 of 30 and 18 of 20 (survivor 96 proved equivalent by `make wave-dispatch`; survivor 99 proved equivalent by `make compactor-group`); top 30 of 30 and 19 of 20 (survivor 93, proved equivalent by `make fill-bypass`) | mended base: slice sign-off at 7340714, top sign-off run 6 at c833e01; final: clean run of bfa7ca5 (slice and top sign-off runs 5), final slice repeated at c833e01 |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | mended base: top sign-off run 6; final: clean run of bfa7ca5 |
 
-The base slice's sign-off on this machine, at commit 7340714, repeats every base slice figure of the table (its record check passes against `runs/signoff.csv`). The clean run's sign-off reports repeat every figure of the rows whose source names a per-level run, apart from the RTL simulation time (`runs/release.rst`, Figures against the per-level runs). The four-state reset check (`make xcheck`) passed on the RTL of both revisions in the clean run. `.ci/run` passed on a fresh clone of commit 9a93d60 with an empty environment and home folder: `ci: 0 of 11 steps failed` in 14.9 minutes, with `make formal` (three proofs) and `make lock-order` among the steps. `.ci/run` passed again on a fresh clone of 4f725ad, which holds trial L's clock tree: `ci: 0 of 11 steps failed` in 10.5 minutes. On a fresh clone of 04c9b6f, the fabric reset mend, it gave `ci: 0 of 11 steps failed` in 26.3 minutes, on a machine that was also routing the base slice.
+The base slice's sign-off on this machine, at commit 7340714, repeats every base slice figure of the table (its record check passes against `runs/signoff.csv`). The clean run's sign-off reports repeat every figure of the rows whose source names a per-level run, apart from the RTL simulation time (`runs/release.rst`, Figures against the per-level runs). The four-state reset check (`make xcheck`) passed on the RTL of both revisions in the clean run. `.ci/run` passed on a fresh clone of commit 9a93d60 with an empty environment and home folder: `ci: 0 of 11 steps failed` in 14.9 minutes, with `make formal` (three proofs) and `make lock-order` among the steps. `.ci/run` passed again on a fresh clone of 4f725ad, which holds trial L's clock tree: `ci: 0 of 11 steps failed` in 10.5 minutes. On a fresh clone of 04c9b6f, the fabric reset mend, it gave `ci: 0 of 11 steps failed` in 26.3 minutes, on a machine that was also routing the base slice. On a fresh clone of c833e01 it gave `ci: 0 of 11 steps failed` in 28.7 minutes, while the machine ran the sign-off of the base top and the final slice.
 
 Surviving mutants. Mutants 96 (the slice's `disp_last` loaded while `disp_valid` is low) and
 99 (the compactor's `group_break` enable, final revision) survive. `make
@@ -151,9 +154,19 @@ Formal checks). Mutant 23 of the final top survived runs 3 and
 
 Open items:
 
-- `signoff/pending` lists the mended design's open levels: the base top,
-  and the final slice and final top, which are not yet laid out with the
-  mend. No item is waived or skipped.
+- `signoff/pending` lists the one open level of the mended design, the
+  final top, whose layout with the mend stands at global route. No item is
+  waived or skipped.
+- The ECO's slew margin (`VRS_ECO_SLEW_MARGIN`, 30) is a percentage for
+  `repair_design`, which therefore repairs to about 224 ps, while
+  `flow/vrs_top/far_loads.tcl` and the comments of the top's `config.mk`
+  read it as 30 ps below the 320 ps limit (290 ps). Both tops' ECOs run with
+  it as it is, because a change would rebuild the signed-off base top's ECO.
+- The final top's ECO reads the parasitics of the routed database on disk
+  twice, once for its clock repeaters and again for the far signal loads, so
+  in the second step each clock net that the first one split keeps its old
+  wire (OpenSTA warns STA-1651). That step times only signal nets, and the
+  routed ECO then extracts the session's wires.
 - Weaknesses of the fabric reset cases (`runs/fabric_reset.rst`): the
   busy sweep drives three streams and two access kinds and lets a probe's
   wave leave up to 12 cycles late, a bound derived from the crossbar's
@@ -178,10 +191,10 @@ Open items:
 - Found while correcting the documents and not changed: the plan's Top units
   and Latency tables give `vrs_prim_out` at most three stages where the RTL
   has two.
-- The final top's finish mends what its ECO left: a via of the scan enable
-  net that the detailed route put too close to a VSS via stack moves along
-  its pin (`flow/vrs_top/route_repair.tcl`), and slice 3's clock buffers
-  take a slower flavour. The repair handles only a signal via beside a
+- The finish of both tops mends what the ECO left: a via of a signal net
+  that the detailed route put too close to a supply via stack moves along
+  its pin (`flow/vrs_top/route_repair.tcl`), and the clock buffers of an
+  early slice take a slower flavour. The repair handles only a signal via beside a
   supply's spacing marker. Another ECO reroute could leave a marker of
   another kind, which would stop sign-off again.
 - The slices' clock pins are balanced by their models with placement
@@ -211,12 +224,14 @@ Open items:
   registers behind gates without a clock. The sign-off command times them
   itself. The flat check moves the constant to the scan flops' SE pins.
 - The ECO routes every signal net again: 66 minutes and 47.7 GB of the
-  machine's 48.3 GB at the top (run I), 54 minutes at the slice. A reroute
+  machine's 48.3 GB at the top (run I), 2 h 15 min and 44.2 GB at the
+  mended base top, and 54 minutes to 2 h 41 min at the slice. A reroute
   that kept the wires of unchanged nets did not work, because the detailed
   router reassigned every net from the incremental global route's guides
   (`runs/closure_base.rst`, ECO reroute trial).
 - Top hold buffers in release 1.0: 9,217 after the tree and 314 in the ECO
-  (run H: 8,296 and 1,577). The mended base top takes 8,842 after the tree.
+  (run H: 8,296 and 1,577). The mended base top takes 8,842 after the tree
+  and 820 in the ECO, and the mended final top 8,150 after the tree.
   Tree trial L of the deferred release 1.1 took 2,199 after the tree and
   4,633 after its ECO, and failed sign-off on port skew and setup
   (`runs/top_hold_base.rst`).
@@ -229,8 +244,10 @@ Open items:
   `flow/vrs_top/port_registers.tcl` and `long_wires.tcl`, the leaf search in
   `flow/scripts/after_clock_tree.tcl` and `routed_eco.tcl`, the band edge in
   `flow/vrs_slice/abstract.tcl` and `flow/final/band_registers.tcl`, and the
-  routed extraction in `flow/scripts/vt_swap.tcl` and
-  `flow/vrs_top/clock_repeaters.tcl`. The formal miters in `tests/formal`
+  routed extraction in `flow/scripts/vt_swap.tcl`,
+  `flow/vrs_top/clock_repeaters.tcl` and `flow/vrs_top/far_loads.tcl`, and
+  the legalization of new cells in `far_loads.tcl`, `clock_repeaters.tcl`
+  and `flow/scripts/routed_eco.tcl`. The formal miters in `tests/formal`
   also repeat the port lists of the modules that they compare, once for
   each copy.
 - Hand-off: `make handoff` and `make handoff REV=final` built all 28 views
