@@ -359,5 +359,6 @@ REV=final`` passes on its 4 chains (4,842 scan flops).
 The final top then ran to global route on the flow of commit c833e01, in
 which its ECO takes the far-load step after its clock repeaters. Overflow
 is 0, and the flow's estimate before the routed ECO gives setup -23.8 ps
-(TNS -47.7 ps) with 8,150 hold buffers after the tree. Its detailed route,
-ECO, finish and sign-off have not finished.
+(TNS -47.7 ps) with 8,150 hold buffers after the tree. Its detailed route
+ended with 0 markers after 19 iterations, in 1 h 42 min at 8 threads (peak
+44.1 GB). Its routed ECO, finish and sign-off have not run.

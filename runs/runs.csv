@@ -51,3 +51,4 @@ top_eco_far_loads,vrs_top,base,"5_route of the flow of 42acec8: routed ECO with 
 top_signoff_far_loads,vrs_top,base,"6_final of the flow of 42acec8 (far-load repeaters in the ECO, finish swaps); make signoff-top at c833e01: sign-off run 5 failed only the record (excepted endpoints 302 against 188), run 6 after --record: SIGNOFF PASS; flat timing, scan and level checks pass",5.8,0,6.4,not recorded,0,0,5178.7,20.1,fabric_reset.rst
 slice_final_mend,vrs_slice,final,"6_final of the flow of 42acec8 on the RTL of the mend (slice RTL unchanged); make signoff-slice REV=final at c833e01: SIGNOFF PASS, 30 checks; scan shift passes",11.3,0,1.2,not recorded,0,0,4633.5,not recorded,fabric_reset.rst
 top_final_grt_mend,vrs_top,final,"5_1_grt of the final top with the mend on the flow of c833e01; 8,150 hold buffers after the tree; flow's estimate",-23.8,-47.7,not recorded,not recorded,0,not routed,not recorded,not recorded,fabric_reset.rst
+top_final_route_mend,vrs_top,final,"5_2_route of the final top with the mend on the flow of c833e01; 19 iterations, 1 h 42 min, peak 44.1 GB; ECO not run",not recorded,not recorded,not recorded,not recorded,0,0,not recorded,not recorded,fabric_reset.rst

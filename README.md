@@ -67,8 +67,8 @@ State of the mended design (figures from this machine):
   pin order unchanged. `make scan-slice REV=final` passes on its 4 chains.
 - **Final top: not signed off.** It reached global route on the flow of
   c833e01 with overflow 0 and setup -23.8 ps in the flow's estimate before
-  the routed ECO. Its detailed route, ECO, finish and sign-off have not
-  finished, and `signoff/pending` lists it. From c833e01 its ECO takes the
+  the routed ECO, and its detailed route ended with 0 markers. Its routed
+  ECO, finish and sign-off have not run, and `signoff/pending` lists it. From c833e01 its ECO takes the
   base top's far-load step after its own clock repeaters. That chain has
   run only on the routed base slice, with the routed ECO left out.
 
@@ -155,7 +155,7 @@ Formal checks). Mutant 23 of the final top survived runs 3 and
 Open items:
 
 - `signoff/pending` lists the one open level of the mended design, the
-  final top, whose layout with the mend stands at global route. No item is
+  final top, whose layout with the mend stands at its detailed route. No item is
   waived or skipped.
 - The ECO's slew margin (`VRS_ECO_SLEW_MARGIN`, 30) is a percentage for
   `repair_design`, which therefore repairs to about 224 ps, while
