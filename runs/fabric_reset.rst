@@ -361,4 +361,49 @@ which its ECO takes the far-load step after its clock repeaters. Overflow
 is 0, and the flow's estimate before the routed ECO gives setup -23.8 ps
 (TNS -47.7 ps) with 8,150 hold buffers after the tree. Its detailed route
 ended with 0 markers after 19 iterations, in 1 h 42 min at 8 threads (peak
-44.1 GB). Its routed ECO, finish and sign-off have not run.
+44.1 GB).
+
+Its routed ECO started from that database. No clock load needed a
+repeater, six signal nets took one at their far loads, and repair inserted
+955 hold buffers, with the flow's estimate at setup +24.9 ps after the
+repair. The ECO's detailed route kept one marker to the end of its 64
+iterations (1 h 54 min at 8 threads, peak 41.8 GB)::
+
+    Viol/Layer          M3
+    Metal Spacing        1
+
+It lies between VSS and the scan enable net ``net12171``, at the via from
+the SE pin of ``u_dispatch.g_queue[3].g_entry[4].entry_q[31]`` to M3 under
+a spine strap's via stack, the case that ``flow/vrs_top/route_repair.tcl``
+handles. The finish moved that via::
+
+    [INFO FLW-1052] VT swap: 6 cells in all, setup 28.1 ps, hold 2.2 ps, 1696 SLVT cells.
+    [INFO FLW-1087] Slice clock balance: 2 buffers slowed, setup 28.1 ps, hold 2.2 ps.
+    [INFO FLW-1083] net12171: via on u_dispatch.g_queue\[3\].g_entry\[4\].entry_q\[31\]$_DFF_P_/SE moved from x 427.185 to 426.933 um, riser foot at y 117.765 um.
+
+The first sign-off of that database failed three checks on one open::
+
+    FAIL  routing      5 of 6 items passed, 1148 s
+            fail opens: 1 of 34627 signal nets open: net12171 (u_dispatch.g_queue[3].g_entry[0].entry_q[31]$_DFF_P_/SE on V1 at 428.031 117.495 um does not reach place12207/Y)
+
+The lvs check failed on the same open and the parasitics check on the
+net's partial parasitics. We stopped that run. The riser that the repair
+moved also carried a via up to an M4 wire at y 117.852 um, the net's only
+path to its driver, with a patch on M3 there. The script looked for other
+paths only at the riser's ends, so it moved the riser and left the M4 wire
+on a via with no M3 under it. Its trials ask the router's checker for
+spacing markers, and an open is not one.
+
+The repair now finds such joints along the riser. The riser's lower part
+stays with them, its foot via and its feed, and the moved via gets a riser,
+a foot via and a short feed of its own to the old feed. Moving the joint
+along with the riser did not work here: at every free track the checker
+found a minimum area or cut spacing marker on the shortened M4 wire, or a
+short of the longer one. Any other path that touches the riser still stops
+the repair (FLW-1080), and so does a patch above the joints (FLW-1234).
+Both stops were seen on copies of the net made bad on purpose (an added M2
+wire ending on the riser, an added patch above the joint), and FLW-1080
+also stopped a first version of the change that did not take the patch as
+a joint. A trial session at x 426.933 um found no marker in the repair's
+box. The base top, which moved no via, ran its finish again with the new
+script.

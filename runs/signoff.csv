@@ -47,7 +47,7 @@ vrs_top-final,bench_lookups_per_kcycle,8000
 vrs_top-final,cell_area_um2,5099.62
 vrs_top-final,core_area_um2,116760
 vrs_top-final,die_area_um2,123023
-vrs_top-final,excepted_endpoints,188
+vrs_top-final,excepted_endpoints,302
 vrs_top-final,exceptions,16
 vrs_top-final,hold_slack_ns,0.006149
 vrs_top-final,max_delays_ns,1.25

@@ -8,7 +8,9 @@
 # signal net. Its corner and end-of-line markers, which the router itself
 # does not report, are left alone. For each spacing marker, the signal net's via next to the marker moves along the pin's bar
 # to the nearest M3 track where the checker finds the area clean, and the M3
-# riser and the M2 feed of that via move with it. Every other wire stays.
+# riser and the M2 feed of that via move with it. Where a via from above
+# lands on the riser, the riser's lower part stays to carry it. Every other
+# wire stays.
 set repair_script [info script]
 
 proc read_markers { file } {
@@ -117,7 +119,10 @@ proc touches { path x y } {
 
 # The via to the upper layer on a pin's shape next to a marker, the riser
 # from it, the via at the riser's foot and the feed on the lower layer that
-# leaves that via. Any other path that joins them stops the repair.
+# leaves that via. A via from the layer above that lands on the riser, the
+# straight wire that ends on it and a patch on the riser are joints. Any
+# other path that touches them stops the repair, since moving the riser
+# would leave it open.
 proc via_branch { net layer marker_x marker_y tolerance } {
   set paths [wire_paths [$net getWire]]
   set via_path -1
@@ -188,25 +193,99 @@ proc via_branch { net layer marker_x marker_y tolerance } {
   if { $feed_via < 0 || $feed < 0 } {
     utl::error FLW 1079 "The riser of [$net getName] at ($pin_x, $pin_y) ends in no via and feed on $bottom."
   }
+  # JOINTS ON THE RISER
+  set low_y [expr { min($pin_y, $foot_y) }]
+  set high_y [expr { max($pin_y, $foot_y) }]
+  set joint_vias {}
   set index 0
   foreach path $paths {
-    if { $index ni [list $via_path $riser $feed_via $feed] && ([touches $path $pin_x $pin_y] || [touches $path $pin_x $foot_y]) } {
-      utl::error FLW 1080 "Another path of [$net getName] joins the via at ($pin_x, $pin_y), which the repair does not move."
+    set other [via_item $path]
+    if { [llength $other] && [lindex $other 0] == $pin_x && $low_y < [lindex $other 1] && [lindex $other 1] < $high_y
+         && [[[lindex $other 2] getBottomLayer] getName] eq $layer } {
+      dict set joint_vias $index [list [lindex $other 1] [[[lindex $other 2] getTopLayer] getName]]
+    }
+    incr index
+  }
+  set joint_wires {}
+  set joint_patches {}
+  set index 0
+  foreach path $paths {
+    if { $index in [list $via_path $riser $feed_via $feed] || [dict exists $joint_vias $index] } {
+      incr index
+      continue
+    }
+    set on_riser 0
+    foreach item [lindex $path 2] {
+      if { [lindex $item 0] in {P E} && [lindex $item 1] == $pin_x && $low_y <= [lindex $item 2] && [lindex $item 2] <= $high_y } {
+        set on_riser 1
+      }
+    }
+    if { !$on_riser } {
+      incr index
+      continue
+    }
+    set line [segment $path]
+    set joined 0
+    set items [lindex $path 2]
+    if { [[lindex $path 0] getName] eq $layer && [llength $items] == 2 && [lindex $items 0 0] eq "P" && [lindex $items 1 0] eq "R" } {
+      dict set joint_patches $index [lindex $items 0 2]
+      set joined 1
+    }
+    dict for {joint joint_data} $joint_vias {
+      lassign $joint_data joint_y joint_layer
+      if { [llength $line] && [[lindex $path 0] getName] eq $joint_layer } {
+        lassign $line ax ay bx by
+        if { $ay == $joint_y && $by == $joint_y && ($ax == $pin_x) != ($bx == $pin_x) } {
+          dict set joint_wires $index [list $joint_y [expr { $ax == $pin_x ? $bx : $ax }]]
+          set joined 1
+        }
+      }
+    }
+    if { !$joined } {
+      utl::error FLW 1080 "Another path of [$net getName] joins the via or riser at ($pin_x, $pin_y), which the repair does not move."
     }
     incr index
   }
   return [dict create paths $paths via_path $via_path riser $riser feed_via $feed_via feed $feed pin_x $pin_x \
     pin_y $pin_y foot_y $foot_y feed_end $feed_end via $via iterm [lindex $bar 0] bar_x1 [lindex $bar 1] \
-    bar_x2 [lindex $bar 2]]
+    bar_x2 [lindex $bar 2] joint_vias $joint_vias joint_wires $joint_wires joint_patches $joint_patches]
 }
 
+# Where joints land on the riser, the riser's part from its foot to the
+# highest joint stays with the joints, the feed via and the feed. The moved
+# via gets a riser, a feed via and a feed of its own to the old feed, which
+# ends at a point of the old wire so that extraction joins them.
 proc moved_paths { branch x } {
   dict with branch {
     set trial $paths
     lset trial $via_path 2 [list [list P $x $pin_y] [list V $via]]
-    lset trial $riser 2 [list [list P $x $foot_y] [list P $x $pin_y]]
-    lset trial $feed_via 2 [list [list P $x $foot_y] [lindex $paths $feed_via 2 1]]
-    lset trial $feed 2 [list [list P $x $foot_y] [list P $feed_end $foot_y]]
+    if { ![dict size $joint_vias] } {
+      lset trial $riser 2 [list [list P $x $foot_y] [list P $x $pin_y]]
+      lset trial $feed_via 2 [list [list P $x $foot_y] [lindex $paths $feed_via 2 1]]
+      lset trial $feed 2 [list [list P $x $foot_y] [list P $feed_end $foot_y]]
+      dict for {joint joint_y} $joint_patches {
+        lset trial $joint 2 [list [list P $x $joint_y] [lindex $paths $joint 2 1]]
+      }
+    } else {
+      set stub_y $foot_y
+      dict for {joint joint_data} $joint_vias {
+        set joint_y [lindex $joint_data 0]
+        if { abs($joint_y - $foot_y) > abs($stub_y - $foot_y) } {
+          set stub_y $joint_y
+        }
+      }
+      dict for {joint joint_y} $joint_patches {
+        if { abs($joint_y - $foot_y) > abs($stub_y - $foot_y) } {
+          utl::error FLW 1234 "A patch at ($pin_x, $joint_y) lies above the joints on its riser."
+        }
+      }
+      lset trial $riser 2 [list [list P $pin_x $foot_y] [list P $pin_x $stub_y]]
+      set near_x [expr { abs($feed_end - $x) < abs($pin_x - $x) ? $feed_end : $pin_x }]
+      lappend trial [list [lindex $paths $feed 0] [lindex $paths $feed 1] [list [list P $x $foot_y] [list P $near_x $foot_y]]]
+      lappend trial [list [lindex $paths $riser 0] [lindex $paths $riser 1] [list [list P $x $foot_y] [list P $x $pin_y]]]
+      lappend trial [list [lindex $paths $feed_via 0] [lindex $paths $feed_via 1] \
+        [list [list P $x $foot_y] [lindex $paths $feed_via 2 1]]]
+    }
   }
   return $trial
 }
