@@ -406,4 +406,50 @@ wire ending on the riser, an added patch above the joint), and FLW-1080
 also stopped a first version of the change that did not take the patch as
 a joint. A trial session at x 426.933 um found no marker in the repair's
 box. The base top, which moved no via, ran its finish again with the new
-script.
+script and gave a byte-identical ``6_final.odb`` and ``6_final.v``.
+
+With the new script the finish moved the via to the same track, and ``make
+signoff-top REV=final`` at commit 060abbf gave ``SIGNOFF PASS
+vrs_top-final: 31 passed``. The renewed record of the excepted endpoints
+(302 against 188, for the same reason as in the base top) was written with
+``signoff run --only exceptions --record`` before that run.
+
+.. list-table:: Final top of the mend, sign-off at 060abbf
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (before the mend)
+     - Mended
+   * - Setup at SS, func
+     - +15.0 ps (``disp_ready[3]``)
+     - +4.9 ps (``disp_ready[0]``)
+   * - Hold at FF, func
+     - +6.1 ps
+     - +2.2 ps
+   * - Port skew at SS
+     - 29.5 ps
+     - 33.6 ps
+   * - Clock pin slew at TT
+     - 29.1 ps
+     - 31.4 ps
+   * - IR drop, VDD and VSS
+     - 0.54% and 0.62%
+     - 0.57% and 0.47%
+   * - Power, workload
+     - 143.9 mW (estimate)
+     - 143.9 mW (estimate, slices by their own run)
+   * - Cell area
+     - 5,099.6 um2
+     - 5,105.7 um2
+   * - Mutants, all and control
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20 (survivor 93)
+
+The DRC deck judged 251 of the die's 1254 windows with 0 markers. ``make
+flat-timing REV=final`` passes in both modes: setup +4.9 ps in func at SS and
++883.1 ps in shift, hold +2.2 ps at FF in both, and the largest boundary
+difference 56.5 ps (slice 0 at FF) against 62.5 ps, 42.0 ps at SS (slice 2).
+``make scan-top REV=final`` passes on its 36 chains (45,340 scan flops) and
+``make levels-check REV=final`` passes (top 19.8% utilization, SLVT 5.0% of
+the top's cells and 17.0% of the chip's). The routed picture is
+``runs/vrs_top_final_routed.png`` (``make top-routed-image REV=final``).

@@ -52,3 +52,6 @@ top_signoff_far_loads,vrs_top,base,"6_final of the flow of 42acec8 (far-load rep
 slice_final_mend,vrs_slice,final,"6_final of the flow of 42acec8 on the RTL of the mend (slice RTL unchanged); make signoff-slice REV=final at c833e01: SIGNOFF PASS, 30 checks; scan shift passes",11.3,0,1.2,not recorded,0,0,4633.5,not recorded,fabric_reset.rst
 top_final_grt_mend,vrs_top,final,"5_1_grt of the final top with the mend on the flow of c833e01; 8,150 hold buffers after the tree; flow's estimate",-23.8,-47.7,not recorded,not recorded,0,not routed,not recorded,not recorded,fabric_reset.rst
 top_final_route_mend,vrs_top,final,"5_2_route of the final top with the mend on the flow of c833e01; 19 iterations, 1 h 42 min, peak 44.1 GB; ECO not run",not recorded,not recorded,not recorded,not recorded,0,0,not recorded,not recorded,fabric_reset.rst
+top_final_eco_mend,vrs_top,final,"5_route of the final top with the mend (ECO on the flow of c833e01: 0 clock repeaters, 6 far-load repeaters, 955 hold buffers); 64 iterations, 1 h 54 min, peak 41.8 GB; 1 M3 spacing marker left for the finish; flow's estimate after repair",24.9,0,not recorded,not recorded,0,1,not recorded,not recorded,fabric_reset.rst
+top_final_signoff_open,vrs_top,final,"6_final with the via moved by the repair of c833e01; first sign-off stopped after routing, lvs and parasitics failed on the open of net12171",not recorded,not recorded,not recorded,not recorded,0,1 open,not recorded,not recorded,fabric_reset.rst
+top_final_signoff_mend,vrs_top,final,"6_final with the repair of 060abbf (riser joints kept); make signoff-top REV=final at 060abbf: SIGNOFF PASS, 31 checks; flat timing, scan and level checks pass",4.9,0,2.2,not recorded,0,0,5105.7,19.8,fabric_reset.rst

@@ -19,8 +19,8 @@ slices 0 and 1 and slices 2 and 3.
 
 ## Status
 
-**The base revision is signed off again after the fabric reset mend. The
-final top is not.** Release 1.0 (commit bfa7ca5)
+**Both revisions are signed off again after the fabric reset mend, at
+every level, each level by its own sign-off run.** Release 1.0 (commit bfa7ca5)
 is signed off, but its AHB-Lite port had two faults, mended in commit
 04c9b6f (`runs/fabric_reset.rst`):
 
@@ -65,12 +65,18 @@ State of the mended design (figures from this machine):
   laid out again on the same flow, and `make signoff-slice REV=final` at
   c833e01 gives SIGNOFF PASS (30 checks) with the frozen outline, pins and
   pin order unchanged. `make scan-slice REV=final` passes on its 4 chains.
-- **Final top: not signed off.** It reached global route on the flow of
-  c833e01 with overflow 0 and setup -23.8 ps in the flow's estimate before
-  the routed ECO, and its detailed route ended with 0 markers. Its routed
-  ECO, finish and sign-off have not run, and `signoff/pending` lists it. From c833e01 its ECO takes the
-  base top's far-load step after its own clock repeaters. That chain has
-  run only on the routed base slice, with the routed ECO left out.
+- **Final top: signed off.** It was laid out again on the flow of
+  c833e01, whose ECO takes the far-load step after the clock repeaters
+  (0 clock repeaters and 6 far-load repeaters here, 955 hold buffers).
+  Global route overflow is 0. The ECO's detailed route kept one spacing
+  marker between VSS and a scan enable via, which the finish moved. The
+  first sign-off of that database failed on an open, because the moved
+  riser also carried the net's only wire to its driver. From 060abbf the
+  repair keeps such joints in place. `make signoff-top REV=final` at 060abbf
+  gives SIGNOFF PASS (31 checks), with setup +4.9 ps at SS
+  (`disp_ready[0]`), hold +2.2 ps at FF and the frozen outline, pins and
+  slice places unchanged. `make flat-timing REV=final`, `make scan-top
+  REV=final` (36 chains) and `make levels-check REV=final` pass.
 
 **Release 1.0 is commit bfa7ca5.** One `make signoff` from a clean checkout
 of it, in a clone of its own with an empty build folder, gave SIGNOFF PASS at
@@ -84,10 +90,13 @@ bfa7ca5` rebuilds it. The Base column of the table below gives the mended
 base revision's figures from this machine: the base slice's sign-off at
 7340714 and the base top's sign-off run 6, `make flat-timing`, `make
 scan-top` and `make levels-check` at c833e01. The Final column gives the
-clean run of release 1.0, which predates the mend. Each of its sign-off
-figures equals the per-level sign-off run's (final slice and top sign-off
-runs 5), apart from the RTL simulation time. The final slice's sign-off at
-c833e01 repeats each of its final slice figures.
+mended final revision's: the final slice's sign-off and `make scan-slice
+REV=final` at c833e01, and the final top's sign-off, `make flat-timing
+REV=final`, `make scan-top REV=final` and `make levels-check REV=final` at
+060abbf. No `make signoff` from a clean checkout has run on the mended
+design. The base top's finish ran again with the repair of 060abbf, which
+moved no via there, and gave a byte-identical `6_final.odb` and
+`6_final.v`.
 
 **Release 1.1 (the top's clock and hold power) is deferred.** Its tree trial
 L took the base top's hold buffers after the tree from 9,217 to 2,199, but
@@ -111,30 +120,30 @@ for shift paths, which both levels leave unset, stay.
   42acec8 both run in the finish of both tops. In the mended base top no via
   needed to move, and two of slice 3's clock buffers were slowed.
 
-| Target (specification) | Limit | Base (mended) | Final (release 1.0) | Source |
+| Target (specification) | Limit | Base (mended) | Final (mended) | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1,250 ps | slice +24.3 ps; top +5.8 ps (`disp_ready[2]`); flat +5.8 ps in func, +912.8 ps in shift | slice +11.3 ps; top +15.0 ps (`disp_ready[3]`); flat +14.0 ps in func, +880.1 ps in shift | mended base: slice sign-off at 7340714, top sign-off run 6 and `make flat-timing` at c833e01; final: clean run of bfa7ca5 (sign-off runs 5) |
-| Hold at FF | 10 ps uncertainty | slice +2.8 ps; top +6.4 ps; flat +1.4 ps in both modes | slice +1.2 ps; top +6.1 ps; flat +1.4 ps in both modes | mended base: as above; final: clean run of bfa7ca5 |
-| Fabric clock | 2,500 ps | met | met | mended base: top sign-off run 6; final: clean run of bfa7ca5 |
-| Lookups per 1,000 cycles | at least 8,000 | 8,000 | 8,000 | mended base: bench `test=workload` in top sign-off run 6; final: clean run of bfa7ca5 |
-| Hit latency | at most 14 cycles | 14 | 14 | mended base: bench `test=latency` in top sign-off run 6; final: clean run of bfa7ca5 |
-| Slice utilization | 50% base, about 54% final, routed | 48.2% | 50.0% | mended base: `make levels-check` at c833e01; final: clean run of bfa7ca5 |
-| Die area (frozen outline) | slice 11,625 um2, top 125,700 um2 | slice 11,367 um2 (134.08 x 84.78 um); top 123,023 um2 (562.5 x 218.7 um) | slice 11,367 um2, frozen outline, pins and pin order unchanged | mended base: sign-off goals; final: clean run of bfa7ca5 (goals and frozen check), frozen check repeated by the final slice's sign-off at c833e01 |
-| Top channels | at most 10 um | 5.98 to 6.03 um between slices, 4.05 to 4.12 um to the die edge | same | mended base: `make levels-check` at c833e01; final: clean run of bfa7ca5 |
-| SLVT share | at most 25% of cells | slice 12.2%, top 5.0%, chip 11.3% | slice 18.5%, top 4.6%, chip 16.9% | mended base: `make levels-check` at c833e01; final: clean run of bfa7ca5 |
-| Slice cells | 25,000 planned, about 27,000 final | 29,691 synthesized, 31,899 placed | 31,559 synthesized (+6.3%), 32,755 routed | mended base: slice runs at 7340714; final: clean run of bfa7ca5 |
-| Top cells, own logic | 14,000 planned | 34,994 placed, with 8,842 hold buffers after the tree and 820 in the ECO | 34,039 placed, with 8,395 hold buffers after the tree and 843 in the ECO | mended base: `make levels-check` and flow logs at c833e01; final: clean run of bfa7ca5 (final top sign-off run 5) |
-| Static IR drop | 0.8% slice, 1.2% top | slice 0.745% (5.2 mV); top 0.61% VDD, 0.68% VSS | slice 0.56% VDD (3.89 mV), 0.79% VSS (5.53 mV); top 0.54% VDD, 0.62% VSS | mended base: slice sign-off at 7340714, top sign-off run 6; final: clean run of bfa7ca5 |
-| Power, workload | none given | slice 16.89 mW; block 143.8 mW (estimate, slices by their own runs) | slice 16.92 mW; block 143.9 mW (estimate) | mended base: as above; final: clean run of bfa7ca5 |
-| Clock balance at port registers | 62.5 ps | top 38.2 ps at SS; slice 29.0 ps; across the slice boundary at most 39.4 ps (slice 2 at SS) | top 29.5 ps at SS; slice 44.8 ps; across the slice boundary at most 56.5 ps (slice 0 at FF; slice 3 48.0 ps at SS, 73.5 ps before the finish's clock swaps) | mended base: top sign-off run 6, `make flat-timing` at c833e01; final: clean run of bfa7ca5 |
-| Clock pin slew at TT | 60 ps | top 31.6 ps; slice under 60 ps | top 29.1 ps; slice 58.6 ps | mended base: top sign-off run 6, slice sign-off at 7340714; final: clean run of bfa7ca5 |
-| Top clock insertion at SS | planned about 740 ps | 715.4 ps mean at the port registers after routing | 754.8 ps target after the tree; 711.9 ps mean at the port registers after routing | mended base: top sign-off run 6; final: clean run of bfa7ca5 (final top sign-off run 5) |
-| Scan shift | every chain | 4 slice chains and 36 top chains | 4 slice chains and 36 top chains | mended base: `make scan-slice` at 7340714, `make scan-top` at c833e01; final: clean run of bfa7ca5, `make scan-slice REV=final` repeated at c833e01 |
-| Global route overflow, DRC | 0 | slice 0 and 0; top 0 and 0 | slice 0 and 0; top overflow 0, DRC deck 0, router markers 0 (one moved in the finish) | mended base: flow runs and top sign-off run 6; final: clean run of bfa7ca5 |
-| Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20 (survivor 96, as in the final slice, also in the rebuilt slice's sign-off at 7340714); top 30 of 30 and 20 of 20 (top sign-off run 6 at c833e01; on the mended RTL the draw first left survivor 109, which the bench's empty-epoch case now kills) | slice 30 of 30 and 18 of 20 (survivor 96 proved equivalent by `make wave-dispatch`; survivor 99 proved equivalent by `make compactor-group`); top 30 of 30 and 19 of 20 (survivor 93, proved equivalent by `make fill-bypass`) | mended base: slice sign-off at 7340714, top sign-off run 6 at c833e01; final: clean run of bfa7ca5 (slice and top sign-off runs 5), final slice repeated at c833e01 |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | mended base: top sign-off run 6; final: clean run of bfa7ca5 |
+| Core clock, setup at SS 0.63 V 100 C | 1,250 ps | slice +24.3 ps; top +5.8 ps (`disp_ready[2]`); flat +5.8 ps in func, +912.8 ps in shift | slice +11.3 ps; top +4.9 ps (`disp_ready[0]`); flat +4.9 ps in func, +883.1 ps in shift | mended base: slice sign-off at 7340714, top sign-off run 6 and `make flat-timing` at c833e01; final: slice sign-off at c833e01, top sign-off and `make flat-timing REV=final` at 060abbf |
+| Hold at FF | 10 ps uncertainty | slice +2.8 ps; top +6.4 ps; flat +1.4 ps in both modes | slice +1.2 ps; top +2.2 ps; flat +2.2 ps in both modes | mended base: as above; final: as above |
+| Fabric clock | 2,500 ps | met | met | mended base: top sign-off run 6; final: top sign-off at 060abbf |
+| Lookups per 1,000 cycles | at least 8,000 | 8,000 | 8,000 | mended base: bench `test=workload` in top sign-off run 6; final: top sign-off at 060abbf |
+| Hit latency | at most 14 cycles | 14 | 14 | mended base: bench `test=latency` in top sign-off run 6; final: top sign-off at 060abbf |
+| Slice utilization | 50% base, about 54% final, routed | 48.2% | 50.0% | mended base: `make levels-check` at c833e01; final: `make levels-check REV=final` at 060abbf |
+| Die area (frozen outline) | slice 11,625 um2, top 125,700 um2 | slice 11,367 um2 (134.08 x 84.78 um); top 123,023 um2 (562.5 x 218.7 um) | slice 11,367 um2 and top 123,023 um2, frozen outline, pins, pin order and slice places unchanged | mended base: sign-off goals; final: goals and frozen checks of the final slice's sign-off at c833e01 and the final top's at 060abbf |
+| Top channels | at most 10 um | 5.98 to 6.03 um between slices, 4.05 to 4.12 um to the die edge | same | mended base: `make levels-check` at c833e01; final: `make levels-check REV=final` at 060abbf |
+| SLVT share | at most 25% of cells | slice 12.2%, top 5.0%, chip 11.3% | slice 18.5%, top 5.0%, chip 17.0% | mended base: `make levels-check` at c833e01; final: `make levels-check REV=final` at 060abbf |
+| Slice cells | 25,000 planned, about 27,000 final | 29,691 synthesized, 31,899 placed | 31,559 synthesized (+6.3%), 32,755 routed | mended base: slice runs at 7340714; final: slice runs at c833e01 |
+| Top cells, own logic | 14,000 planned | 34,994 placed, with 8,842 hold buffers after the tree and 820 in the ECO | 34,025 placed, with 8,150 hold buffers after the tree and 955 in the ECO | mended base: `make levels-check` and flow logs at c833e01; final: `make levels-check REV=final` and flow logs at 060abbf |
+| Static IR drop | 0.8% slice, 1.2% top | slice 0.745% (5.2 mV); top 0.61% VDD, 0.68% VSS | slice 0.56% VDD (3.89 mV), 0.79% VSS (5.53 mV); top 0.57% VDD, 0.47% VSS | mended base: slice sign-off at 7340714, top sign-off run 6; final: slice sign-off at c833e01, top sign-off at 060abbf |
+| Power, workload | none given | slice 16.89 mW; block 143.8 mW (estimate, slices by their own runs) | slice 16.92 mW; block 143.9 mW (estimate) | mended base: as above; final: as above |
+| Clock balance at port registers | 62.5 ps | top 38.2 ps at SS; slice 29.0 ps; across the slice boundary at most 39.4 ps (slice 2 at SS) | top 33.6 ps at SS; slice 44.8 ps; across the slice boundary at most 56.5 ps (slice 0 at FF; 42.0 ps at SS, slice 2) | mended base: top sign-off run 6, `make flat-timing` at c833e01; final: slice sign-off at c833e01, top sign-off and `make flat-timing REV=final` at 060abbf |
+| Clock pin slew at TT | 60 ps | top 31.6 ps; slice under 60 ps | top 31.4 ps; slice 58.6 ps | mended base: top sign-off run 6, slice sign-off at 7340714; final: slice sign-off at c833e01, top sign-off at 060abbf |
+| Top clock insertion at SS | planned about 740 ps | 715.4 ps mean at the port registers after routing | 713.4 ps mean at the port registers after routing | mended base: top sign-off run 6; final: top sign-off at 060abbf |
+| Scan shift | every chain | 4 slice chains and 36 top chains | 4 slice chains and 36 top chains | mended base: `make scan-slice` at 7340714, `make scan-top` at c833e01; final: `make scan-slice REV=final` at c833e01, `make scan-top REV=final` at 060abbf |
+| Global route overflow, DRC | 0 | slice 0 and 0; top 0 and 0 | slice 0 and 0; top overflow 0, DRC deck 0 in the 251 windows judged, router markers 0 (one moved in the finish) | mended base: flow runs and top sign-off run 6; final: flow runs, slice sign-off at c833e01, top sign-off at 060abbf |
+| Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20 (survivor 96, as in the final slice, also in the rebuilt slice's sign-off at 7340714); top 30 of 30 and 20 of 20 (top sign-off run 6 at c833e01; on the mended RTL the draw first left survivor 109, which the bench's empty-epoch case now kills) | slice 30 of 30 and 18 of 20 (survivor 96 proved equivalent by `make wave-dispatch`; survivor 99 proved equivalent by `make compactor-group`); top 30 of 30 and 19 of 20 (survivor 93, proved equivalent by `make fill-bypass`) | mended base: slice sign-off at 7340714, top sign-off run 6 at c833e01; final: slice sign-off at c833e01, top sign-off at 060abbf |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | mended base: top sign-off run 6; final: top sign-off at 060abbf |
 
-The base slice's sign-off on this machine, at commit 7340714, repeats every base slice figure of the table (its record check passes against `runs/signoff.csv`). The clean run's sign-off reports repeat every figure of the rows whose source names a per-level run, apart from the RTL simulation time (`runs/release.rst`, Figures against the per-level runs). The four-state reset check (`make xcheck`) passed on the RTL of both revisions in the clean run. `.ci/run` passed on a fresh clone of commit 9a93d60 with an empty environment and home folder: `ci: 0 of 11 steps failed` in 14.9 minutes, with `make formal` (three proofs) and `make lock-order` among the steps. `.ci/run` passed again on a fresh clone of 4f725ad, which holds trial L's clock tree: `ci: 0 of 11 steps failed` in 10.5 minutes. On a fresh clone of 04c9b6f, the fabric reset mend, it gave `ci: 0 of 11 steps failed` in 26.3 minutes, on a machine that was also routing the base slice. On a fresh clone of c833e01 it gave `ci: 0 of 11 steps failed` in 28.7 minutes, while the machine ran the sign-off of the base top and the final slice.
+The base slice's sign-off on this machine, at commit 7340714, repeats every base slice figure of the table (its record check passes against `runs/signoff.csv`). The final slice's sign-off at c833e01 repeats every final slice figure of release 1.0's clean run. The four-state reset check (`make xcheck`) passes on the RTL of both revisions in CI. `.ci/run` passed on a fresh clone of commit 9a93d60 with an empty environment and home folder: `ci: 0 of 11 steps failed` in 14.9 minutes, with `make formal` (three proofs) and `make lock-order` among the steps. `.ci/run` passed again on a fresh clone of 4f725ad, which holds trial L's clock tree: `ci: 0 of 11 steps failed` in 10.5 minutes. On a fresh clone of 04c9b6f, the fabric reset mend, it gave `ci: 0 of 11 steps failed` in 26.3 minutes, on a machine that was also routing the base slice. On a fresh clone of c833e01 it gave `ci: 0 of 11 steps failed` in 28.7 minutes, while the machine ran the sign-off of the base top and the final slice. On a fresh clone of 060abbf it gave `ci: 0 of 11 steps failed` in 25.2 minutes, beside the final top's sign-off. Later commits change only documents and records.
 
 Surviving mutants. Mutants 96 (the slice's `disp_last` loaded while `disp_valid` is low) and
 99 (the compactor's `group_break` enable, final revision) survive. `make
@@ -154,9 +163,9 @@ Formal checks). Mutant 23 of the final top survived runs 3 and
 
 Open items:
 
-- `signoff/pending` lists the one open level of the mended design, the
-  final top, whose layout with the mend stands at its detailed route. No item is
-  waived or skipped.
+- `signoff/pending` is empty: every level of both revisions signs off in
+  its own run. No item is waived or skipped. A clean-checkout `make
+  signoff` of the mended design has not run.
 - The ECO's slew margin (`VRS_ECO_SLEW_MARGIN`, 30) is a percentage for
   `repair_design`, which therefore repairs to about 224 ps, while
   `flow/vrs_top/far_loads.tcl` and the comments of the top's `config.mk`
@@ -196,7 +205,12 @@ Open items:
   its pin (`flow/vrs_top/route_repair.tcl`), and the clock buffers of an
   early slice take a slower flavour. The repair handles only a signal via beside a
   supply's spacing marker. Another ECO reroute could leave a marker of
-  another kind, which would stop sign-off again.
+  another kind, which would stop sign-off again. Its trials ask the
+  router's checker for markers, which does not find opens. In the mended
+  final top a moved riser left the net's wire to its driver open, and the
+  sign-off's routing and lvs checks found it. From 060abbf the riser's lower
+  part stays with a via that lands on it, and any other path on the riser
+  stops the repair (`runs/fabric_reset.rst`).
 - The slices' clock pins are balanced by their models with placement
   estimates of the trunk, so the routed trunk differs by up to 112 ps from
   the estimate (slice 3). The finish corrects an early slice by threshold
@@ -231,7 +245,8 @@ Open items:
   (`runs/closure_base.rst`, ECO reroute trial).
 - Top hold buffers in release 1.0: 9,217 after the tree and 314 in the ECO
   (run H: 8,296 and 1,577). The mended base top takes 8,842 after the tree
-  and 820 in the ECO, and the mended final top 8,150 after the tree.
+  and 820 in the ECO, and the mended final top 8,150 after the tree and 955 in
+  the ECO.
   Tree trial L of the deferred release 1.1 took 2,199 after the tree and
   4,633 after its ECO, and failed sign-off on port skew and setup
   (`runs/top_hold_base.rst`).
@@ -252,7 +267,8 @@ Open items:
   each copy.
 - Hand-off: `make handoff` and `make handoff REV=final` built all 28 views
   of each revision from the clean run's databases, and `make handoff-check`
-  passes on both; the pin tables of the two revisions are equal. No
+  passes on both; the pin tables of the two revisions are equal. On the mended
+  databases `make handoff` has not run. No
   chip-level use of the views has been tried.
 
 ## Layout of the repository
